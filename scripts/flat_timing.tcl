@@ -22,6 +22,40 @@ proc read_parasitics { path { instance "" } } {
   sta::set_path_divider /
 }
 
+# an output that drives nothing has no parasitics, so only drivers of loaded nets are judged
+proc drives_load { pin } {
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while { [$edges has_next] } {
+      if { [[$edges next] role] == "wire" } {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
+proc unannotated_drivers { } {
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set missing {}
+  foreach line [split $annotation \n] {
+    if { ![regexp {^ (\S+)$} $line -> name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin == "NULL" } {
+      set port [get_ports -quiet $name]
+      set pin [expr { [llength $port] ? [sta::get_port_pin $port] : "NULL" }]
+    }
+    if { $pin == "NULL" || [drives_load $pin] } {
+      lappend missing $name
+    }
+  }
+  return $missing
+}
+
 # top SPEF first, then the partition's under each copy
 proc read_all_parasitics { } {
   read_parasitics [setting FLAT_SPEF]
@@ -50,10 +84,12 @@ foreach netlist [setting FLAT_NETLISTS] {
 }
 link_design [setting FLAT_TOP]
 read_all_parasitics
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-if { ![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation] } {
-  puts $annotation
-  stop "the parasitics leave drivers unannotated"
+set unannotated [unannotated_drivers]
+if { [llength $unannotated] } {
+  foreach name [lrange $unannotated 0 19] {
+    puts "  $name"
+  }
+  stop "[llength $unannotated] drivers of loaded nets have no or partial parasitics"
 }
 
 # the mode's constraints on propagated clocks, as the sign-off timing reads them

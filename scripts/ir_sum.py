@@ -18,6 +18,9 @@ def drops(path):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise CannotRun(f"{path} holds no ir check")
+    if check.get("status") == "error":
+        reasons = [item.get("text", "") for item in check.get("items", []) if item.get("status") == "error"]
+        raise CannotRun(f"{path}: the ir check did not run: {reasons[0] if reasons else 'no reason given'}")
     found = {}
     for item in check.get("items", []):
         if not item.get("name", "").startswith("drop/"):

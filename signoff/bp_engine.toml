@@ -2,6 +2,21 @@ include = "signoff/bp_engine.limits.toml"
 design = "designs/bp_engine.json"
 patience = 3
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the writable fields are CTRL bits 0 and 11:8 and STATUS bit 0, so the other data bits and the strobes of bytes 2 and 3 have nothing to write"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose bit 0 is 0"
+
 [files]
 synth = "build/flow/bp_engine/results/ihp-sg13g2/bp_engine/base/1_2_yosys.v"
 odb = "build/flow/bp_engine/results/ihp-sg13g2/bp_engine/base/6_final.odb"

@@ -15,7 +15,6 @@ proc balance_targets {} {
   set ::balance(tolerance) 0.07
   set ::balance(cells) {{sg13g2_dlygate4sd3_1 0.6} {sg13g2_dlygate4sd2_1 0.3} {sg13g2_buf_1 0.11}}
   set ::balance(macro_cell) {sg13g2_buf_8 0.15}
-  set ::balance(offsets) {}
   utl::report [format "clock targets: partition pins %.3f ns, registers %.3f ns, row-store macros %.3f ns" \
     $::balance(slice) $::balance(register) $::balance(sram)]
 }
@@ -98,33 +97,11 @@ proc balance_sinks {iterm} {
   return $sinks
 }
 
-# a sink's target, less what its routed latency exceeds its estimate where that has been measured
 proc balance_target {iterm} {
   switch [[[$iterm getInst] getMaster] getName] {
-    bp_slice { set target $::balance(slice) }
-    RM_IHPSG13_2P_512x32_c2_bm_bist { set target $::balance(sram) }
-    default { set target $::balance(register) }
-  }
-  if {[dict exists $::balance(offsets) $iterm]} { set target [expr {$target - [dict get $::balance(offsets) $iterm]}] }
-  return $target
-}
-
-# {sink latency} of every sink behind the clock pin
-proc balance_latencies {clock_port} {
-  sta::worst_slack_cmd max
-  set driver [lindex [balance_loads [[[ord::get_db_block] findBTerm $clock_port] getNet]] 0]
-  set found {}
-  foreach sink [balance_sinks $driver] {
-    dict set found $sink [balance_latency $sink]
-  }
-  return $found
-}
-
-# the routed latency less the estimate from placement, for each sink, from two sets of latencies
-proc balance_offsets {routed estimated} {
-  set ::balance(offsets) {}
-  dict for {sink latency} $routed {
-    dict set ::balance(offsets) $sink [expr {$latency - [dict get $estimated $sink]}]
+    bp_slice { return $::balance(slice) }
+    RM_IHPSG13_2P_512x32_c2_bm_bist { return $::balance(sram) }
+    default { return $::balance(register) }
   }
 }
 
@@ -164,7 +141,7 @@ proc balance_pad {iterm delay sink} {
     }
     if {$remaining < 0.7 * [lindex $choice 1]} break
     set buffer [insert_buffer -buffer_cell [lindex $choice 0] -load_pins [list $load] -location $location \
-      -buffer_name clk_pad -net_name clk_pad]
+      -buffer_name clk_pad -net_name clk_pad_net]
     set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
     set output [[$inst findITerm X] getNet]
     $output setSigType CLOCK
@@ -178,6 +155,34 @@ proc balance_pad {iterm delay sink} {
   if {![llength $added]} return
   utl::report [format "clock pad %s: %s, %.3f ns for %.3f ns" [get_full_name [balance_pin $iterm]] [join $added] \
     [expr {[balance_latency $sink] - $start}] $delay]
+}
+
+# a clock net with more loads than the Liberty's fanout limit gets a buffer for each group of loads, grouped
+# from west to east, until none has more
+proc balance_fanout {clock_port limit} {
+  set nets [list [[[ord::get_db_block] findBTerm $clock_port] getNet]]
+  set added 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads [balance_loads $net]
+    foreach load $loads {
+      set output [balance_passes $load]
+      if {$output ni {"" NULL}} { lappend nets $output }
+    }
+    if {[llength $loads] <= $limit} continue
+    set sorted [lsort -integer -index 0 [lmap load $loads { list [lindex [[$load getInst] getLocation] 0] $load }]]
+    for {set i 0} {$i < [llength $sorted]} {incr i $limit} {
+      set group [lmap entry [lrange $sorted $i [expr {$i + $limit - 1}]] { lindex $entry 1 }]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex [[$load getInst] getLocation] 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex [[$load getInst] getLocation] 1 }]] / [llength $group]}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { balance_pin $load }] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_fan -net_name clk_fan_net
+      incr added
+    }
+    lappend nets $net
+  }
+  utl::info FLW 985 "clock nets over a fanout of $limit split with $added buffers"
 }
 
 # each load behind the net raised to the reference, or to the latest load where that is later, so that what
@@ -225,6 +230,28 @@ proc balance_tree {clock_port} {
     if {!$::balance(buffers)} break
   }
   return $total
+}
+
+# clock nets whose loads all pass the clock on, from the clock pin down: the trunk, the chains and the upper
+# tree, which the trunk rule covers as the rule report counts them
+proc balance_trunk_nets {clock_port} {
+  set trunk {}
+  set nets [list [[[ord::get_db_block] findBTerm $clock_port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set inner 1
+    foreach load [balance_loads $net] {
+      set output [balance_passes $load]
+      if {$output eq ""} {
+        set inner 0
+      } elseif {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+    if {$inner && [llength [balance_loads $net]]} { lappend trunk $net }
+  }
+  return $trunk
 }
 
 # each kind of sink's lateness against its target, earliest and latest

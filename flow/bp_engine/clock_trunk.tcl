@@ -52,6 +52,8 @@ proc trunk_output {inst} {
   }
 }
 
+# buffer and net names differ in their stems, as the resizer numbers each of them on its own and a cell
+# and a net of one name can't both stand in the netlist
 proc trunk_insert {args} {
   set buffer [insert_buffer -buffer_cell $::trunk_cell {*}$args]
   set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
@@ -75,12 +77,12 @@ for {set i 1} {$i < [llength $points]} {incr i} {
     set fraction [expr {double($next - $walked) / $length}]
     set x [expr {round($x1 + $fraction * ($x2 - $x1))}]
     set y [expr {round($y1 + $fraction * ($y2 - $y1))}]
-    set net [trunk_output [trunk_insert -net [$net getName] -location [trunk_location $x $y] -buffer_name clk_trunk -net_name clk_trunk]]
+    set net [trunk_output [trunk_insert -net [$net getName] -location [trunk_location $x $y] -buffer_name clk_trunk -net_name clk_trunk_net]]
     incr next $trunk_step
   }
   incr walked $length
 }
-set hub [trunk_insert -net [$net getName] -location [trunk_location $hub_x $hub_y] -buffer_name clk_hub -net_name clk_hub]
+set hub [trunk_insert -net [$net getName] -location [trunk_location $hub_x $hub_y] -buffer_name clk_hub -net_name clk_hub_net]
 set hub_net [trunk_output $hub]
 
 # every sink hangs on the hub now. the partitions' clock pins get a tap beside each pair with a repeater
@@ -105,14 +107,14 @@ foreach iterm [$hub_net getITerms] {
 dict for {side pins} $slice_pins {
   set edge [expr {$side eq "west" ? $column_low + round(8 * $dbu) : $column_high - round(8 * $dbu)}]
   set tap [trunk_insert -net [$hub_net getName] -load_pins $pins -location [trunk_location $edge $hub_y] \
-    -buffer_name clk_slice_$side -net_name clk_slice_$side]
+    -buffer_name clk_slice_$side -net_name clk_slice_${side}_net]
   trunk_insert -net [$hub_net getName] -load_pins [list [sta::find_pin [$tap getName]/A]] \
-    -location [trunk_location [expr {($edge + $hub_x) / 2}] $hub_y] -buffer_name clk_$side -net_name clk_$side
+    -location [trunk_location [expr {($edge + $hub_x) / 2}] $hub_y] -buffer_name clk_$side -net_name clk_${side}_net
 }
 set sram_root [trunk_insert -net [$hub_net getName] -load_pins $sram_pins -location [trunk_location $hub_x $hub_y] \
-  -buffer_name clk_sram_root -net_name clk_sram]
+  -buffer_name clk_sram_root -net_name clk_sram_net]
 set leaf_root [trunk_insert -net [$hub_net getName] -load_pins $leaf_pins -location [trunk_location $hub_x $hub_y] \
-  -buffer_name clk_leaf_root -net_name clk_leaf]
+  -buffer_name clk_leaf_root -net_name clk_leaf_net]
 
 # the trunk rule on the nets from the pin to the last trunk buffers, the taps and the tree roots. chains
 # that later delay the trunk take the rule of the net that they split.

@@ -68,7 +68,11 @@ export GPL_TIMING_DRIVEN ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # timing repair
-export HOLD_SLACK_MARGIN ?= 0.05
+export HOLD_SLACK_MARGIN ?= 0.1
+# sign-off reads the slow corner at 1.12 times the extracted capacitance, and the estimate scatters about
+# 20% about the extraction
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # clock tree: the trunk from the pin to the partitions and the tree roots is built by hand, the tree
@@ -77,7 +81,7 @@ export PRE_CTS_TCL = $(ENGINE_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(ENGINE_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ENGINE_FLOW_SDC = $(SDC_FILE)
-export ENGINE_SLICE_CLOCK_LATENCY = 2.8
+export ENGINE_SLICE_CLOCK_LATENCY = 2.0
 export ENGINE_SRAM_CLOCK_LEAD = 0.5
 
 # routing

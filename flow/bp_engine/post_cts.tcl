@@ -8,6 +8,8 @@ balance_targets
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_FLOW_SDC)
 
+balance_fanout clk 8
+
 # every clock net estimated as a clock wire from here on, the hand-built trunk too. a second pass after
 # legalization takes up what moving the chains of buffers apart has added.
 foreach net [sta::find_all_clk_nets] {
@@ -20,6 +22,15 @@ detailed_placement
 estimate_parasitics -placement
 balance_tree clk
 detailed_placement
+
+# the trunk rule on every net whose loads all pass the clock on
+source $::env(RULES_DIR)/rules_trunk_ndr.tcl
+set rule [[ord::get_db_block] findNonDefaultRule $::trunk_ndr_name]
+set trunk [balance_trunk_nets clk]
+foreach net $trunk {
+  $net setNonDefaultRule $rule
+}
+utl::report "[llength $trunk] clock nets on $::trunk_ndr_name"
 
 # setup and hold repair
 estimate_parasitics -placement

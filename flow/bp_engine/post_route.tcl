@@ -1,26 +1,36 @@
-source $::env(ENGINE_DIR)/clock_balance.tcl
 source $::env(ENGINE_DIR)/antenna_cells.tcl
 
-# the tree balanced again for the routes, which go round the row-store macros where placement's estimate
-# went straight across them. the chains are sized on placement's estimate, as the estimator stopped with
-# EST-0104 on cells added under routed parasitics, and each sink's target moves by what its routed latency
-# exceeds the estimate. incremental routing crashed in the legalizer's callbacks, so the whole top is
-# routed again after each change.
-balance_targets
-estimate_parasitics -global_routing
-balance_report clk
-set routed [balance_latencies clk]
+# slew, capacitance, setup and hold repair on the routes, and diodes for the nets that it puts across the
+# partitions' edges. the stock flow's repair here is off: its incremental routing crashed in the legalizer's
+# callbacks and on a clock net with the trunk rule (GRT-0183), so the whole top is routed again after each
+# round. repair straight after the stock antenna repair stopped with EST-0104, which an estimate from
+# placement and a fresh route ahead of it cleared.
 estimate_parasitics -placement
-balance_offsets $routed [balance_latencies clk]
-balance_tree clk
-set ::balance(offsets) {}
-detailed_placement
-pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
-balance_report clk
 
-# setup and hold repair on the routes, and diodes for the nets that it puts across the partitions' edges
+# a tree buffer whose routed wire goes round a row-store macro to its registers is upsized where a clock pin
+# there is slower than 0.2 ns at the slow corner, which is about 150 ps at the typical one
+set upsized 0
+foreach net [sta::find_all_clk_nets] {
+  set driver "NULL"
+  set slow 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > 0.2} {
+      set slow 1
+    }
+  }
+  if {$slow && $driver ne "NULL" && [[$driver getMaster] getName] in {sg13g2_buf_4 sg13g2_buf_8}} {
+    replace_cell [sta::find_instance [$driver getName]] [lindex [get_lib_cells */sg13g2_buf_16] 0]
+    incr upsized
+  }
+}
+utl::report "clock buffers upsized for slew: $upsized"
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_design_helper
 repair_timing_helper
 antenna_cells
 global_connect
@@ -30,12 +40,18 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # a second round for what the new routes moved
 estimate_parasitics -global_routing
+repair_design_helper
 repair_timing_helper
 antenna_cells
 global_connect
 detailed_placement
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# antenna diodes with margin here, so that the repair after detailed routing has little left: there, its
+# rerouting of a row-store clock net stopped with GRT-0183
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 estimate_parasitics -global_routing
 report_tns
 report_wns

@@ -9,6 +9,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Metal5 estimated at its extracted capacitance. the platform's 0.086 fF/um comes from sparse blocks, and the
+# buses in the channels between the partitions extracted at about 0.20 fF/um (least-squares fit over the
+# routed top's nets), so repair left 0.5 pF on port buffers that the estimate put at 0.14 pF
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.0E-04
+
 # clock trunk and upper tree on Metal4 and Metal5, as their rule was assigned after the tree
 set trunk {}
 foreach net [[ord::get_db_block] getNets] {

@@ -271,7 +271,9 @@ def main():
     status, seconds = run(command, work / "compile.log", args.timeout)
     errors = [line for line in (work / "compile.log").read_text().splitlines() if "error" in line.lower()]
     if status != 0 or errors:
-        raise CannotRun(f"iverilog failed:\n{tail(work / 'compile.log')}")
+        # the kit's model draws hundreds of warnings on its timing paths, which would bury the errors
+        shown = "\n".join(errors[:20]) if errors else tail(work / "compile.log")
+        raise CannotRun(f"iverilog failed with {len(errors)} errors:\n{shown}")
     say(f"compiled in {seconds:.1f} s, {delayed} flop outputs delayed by the SCAN_Q_DELAY define")
 
     log = work / "simulation.log"
