@@ -18,7 +18,7 @@ help:
 	@echo "make bench         the testbench runs, at TILE 32 and 28"
 	@echo "make place         both levels through detailed placement, with reports and pictures"
 	@echo "make signoff-early signoff --early on the placed partition and the synthesized top"
-	@echo "make views         hand-off views of the partition: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
+	@echo "make views         hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
 	@echo "make signoff       both levels to GDS, signoff run on each, and the own checks"
 
 # model and test cases
@@ -75,9 +75,9 @@ signoff-early: slice-place engine-place
 	$(SIGNOFF) run signoff/bp_slice.toml --early $(SLICE_PLACED) --out build/signoff-early/bp_slice
 	$(SIGNOFF) run signoff/bp_engine.toml --early $(ENGINE_RESULTS)/3_place.odb --out build/signoff-early/bp_engine
 
-# hand-off views of the partition, from its routed database and its views
+# hand-off views of the partition and of the top, from their routed databases and their views
 VIEWS = build/views
-views: slice-views
+views: slice-views engine-views
 	mkdir -p $(VIEWS)/bp_slice
 	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS)/bp_slice/bp_slice.gds
 	cp $(SLICE_RESULTS)/bp_slice.lef $(SLICE_RESULTS)/bp_slice_slow.lib $(SLICE_RESULTS)/bp_slice_typ.lib \
@@ -85,6 +85,13 @@ views: slice-views
 	cp $(SLICE_RESULTS)/6_final.v $(VIEWS)/bp_slice/bp_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(VIEWS)/bp_slice/bp_slice.spef
 	cp flow/constraints/bp_slice_func.sdc flow/constraints/bp_slice_shift.sdc $(VIEWS)/bp_slice/
+	mkdir -p $(VIEWS)/bp_engine
+	cp $(ENGINE_FINAL_RESULTS)/6_final.gds $(VIEWS)/bp_engine/bp_engine.gds
+	cp $(ENGINE_FINAL_RESULTS)/bp_engine.lef $(ENGINE_FINAL_RESULTS)/bp_engine_slow.lib $(ENGINE_FINAL_RESULTS)/bp_engine_typ.lib \
+	  $(ENGINE_FINAL_RESULTS)/bp_engine_fast.lib $(VIEWS)/bp_engine/
+	cp $(ENGINE_FINAL_RESULTS)/6_final.v $(VIEWS)/bp_engine/bp_engine.v
+	cp $(ENGINE_FINAL_RESULTS)/6_final.spef $(VIEWS)/bp_engine/bp_engine.spef
+	cp flow/constraints/bp_engine_func.sdc flow/constraints/bp_engine_shift.sdc $(VIEWS)/bp_engine/
 
 # every level to GDS, the whole sign-off run of each, and the own checks of the layouts
 signoff: views
@@ -92,13 +99,13 @@ signoff: views
 	$(MAKE) engine-signoff
 	$(MAKE) rules-slice rules-engine outline-slice outline-engine clock-slice clock-engine clock-flat flat-timing ir-sum
 	$(MAKE) scan-shift-slice scan-shift-engine xprop \
-	  SCAN_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SCAN_ENGINE_ODB=$(ENGINE_RESULTS)/6_final.odb \
+	  SCAN_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SCAN_ENGINE_ODB=$(ENGINE_FINAL_RESULTS)/6_final.odb \
 	  SCAN_SLICE_NETLIST=$(OWN_WORK)/netlist/bp_slice_final.v SCAN_ENGINE_NETLIST=$(OWN_WORK)/netlist/bp_engine_final.v
 
 $(OWN_WORK)/netlist/bp_slice_final.v: $(SLICE_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
 
-$(OWN_WORK)/netlist/bp_engine_final.v: $(ENGINE_RESULTS)/6_final.odb
+$(OWN_WORK)/netlist/bp_engine_final.v: $(ENGINE_FINAL_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl

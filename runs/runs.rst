@@ -4,7 +4,7 @@ Runs
 Every figure is at the slow corner (1.08 V, 125 C) for setup and the fast
 corner for hold, with 5% derates and 0.26 ns setup uncertainty, from the
 flow's own timing with parasitics estimated from placement or global
-route. None of them is a sign-off figure.
+route, except those marked as sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +81,42 @@ route. None of them is a sign-off figure.
      - not kept
      - not run
      - 296,518
+   * - engine-route-1
+     - bp_engine
+     - routed, GDS, whole sign-off run (12 checks failed)
+     - -0.963 (sign-off)
+     - not read
+     - +0.004 (sign-off)
+     - 0
+     - 0
+     - 332,313
+   * - engine-route-2
+     - bp_engine
+     - routed, GDS, sign-off run without drc, lvs, mutants, bench, coverage
+     - -0.822 (sign-off)
+     - -4.6 (24 endpoints)
+     - -0.051 (sign-off)
+     - 0
+     - 0
+     - 332,186
+   * - engine-route-3
+     - bp_engine
+     - routed, GDS, views, whole sign-off run (release)
+     - +0.140 (sign-off)
+     - 0
+     - -0.003 (sign-off)
+     - 0
+     - 0
+     - 342,510
+   * - engine-eco-1, engine-eco-2
+     - bp_engine
+     - repair on the routed top's extraction, not kept
+     - not read
+     - not read
+     - not read
+     - GRT-0232 in the second
+     - 78 opens in the first
+     - not read
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -168,3 +204,13 @@ and missed by 0.249 ns at a trial global route before the clock tree. Hold
 ``bp_engine_place/`` are still those of engine-place-2. Later runs built the
 top's clock tree and started routing, but had not converged when this
 table was written, and no routed database of the top exists.
+
+engine-route-1 to engine-route-3 and engine-eco
+-----------------------------------------------
+
+The top's first routed layouts, the repair stage that was tried on them,
+and what each run changed are recorded in ``bp_engine_route/record.rst``.
+engine-route-3 is the release's routed top. Its report excerpts and layout
+picture are in ``bp_engine_route/`` and its sign-off summary in
+``bp_engine_signoff/summary.txt``. The own checks on it are in
+``bp_engine_route/own_checks.txt``.
