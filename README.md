@@ -32,9 +32,10 @@ and engine-route-3 ([runs/runs.rst](runs/runs.rst)).
 `bp_engine` is routed with the partition's GDS, abstract and timing views,
 streamed to GDS and written as views (LEF abstract with the Metal5 bands
 open, Liberty per corner, each in a session of its own). Its whole
-`signoff run` gives **SIGNOFF FAIL**: 27 checks pass, DRC, LVS, equivalence,
-crossings, gate-level bench, mutants, coverage and IR among them, and three
-fail on a few nets: one hold endpoint (-3 ps), 10 slew and 5 capacitance
+`signoff run` gives **SIGNOFF OPEN**: 28 checks pass, DRC, LVS, equivalence,
+crossings, gate-level bench, mutants, coverage, IR and the recorded figures
+among them, and three stay open on rows of the pending list, all on a few
+nets: one hold endpoint (-3 ps), 10 slew and 5 capacitance
 pins on long nets, and the clock slew at two AXI registers (summary in
 [runs/bp_engine_signoff/summary.txt](runs/bp_engine_signoff/summary.txt),
 record in [runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst)).
