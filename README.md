@@ -26,7 +26,7 @@ runs slice-route-1 and engine-route-3 ([runs/runs.rst](runs/runs.rst)). The
 top's database was built by the flow of commit `df68211`, and its sign-off
 run and the own checks ran at commit `1b04d4e`. CI passed from a clean clone
 of `1b04d4e` with an empty home folder in 21.9 minutes, over its 20-minute
-aim, while a sign-off run shared the machine.
+aim, while a sign-off run ran on the same machine.
 
 `bp_slice` is routed, streamed to GDS and written as views, and its whole
 `signoff run` gives **SIGNOFF PASS** (summary in
