@@ -108,13 +108,13 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 342,510
-   * - engine-eco-1, engine-eco-2
+   * - engine-eco-1 to engine-eco-3
      - bp_engine
      - repair on the routed top's extraction, not kept
      - not read
      - not read
      - not read
-     - GRT-0232 in the second
+     - GRT-0232 in the second and third
      - 78 opens in the first
      - not read
 

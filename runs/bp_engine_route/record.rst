@@ -4,7 +4,7 @@ bp_engine, first routed layouts
 The top was routed three times from synthesis to GDS with ``make -f
 flow/engine.mk engine-finish`` against the routed partition's abstract,
 timing views and GDS. A repair stage on the routed database was then tried
-twice. The excerpts beside this file come from ``make -f flow/engine.mk
+three times. The excerpts beside this file come from ``make -f flow/engine.mk
 engine-route-report`` on the database of engine-route-3, with the flow's own
 extraction. Sign-off figures come from the sign-off command's extraction, at
 1.12 times the nominal capacitance for the slow corner.
@@ -109,21 +109,23 @@ inputs' path constant and the resizer leaves such nets alone. Two
 slew is 316 ps at the typical corner. One ``row_data`` input misses hold by
 3 ps at the fast corner.
 
-engine-eco-1 and engine-eco-2
------------------------------
+engine-eco-1 to engine-eco-3
+----------------------------
 
 ``flow/bp_engine/eco.tcl`` (``make -f flow/engine.mk engine-eco``) repairs
 the routed top on its own extraction under the flow variant ``eco``. The
 first try fixed the clock slew and most electrical misses, but left 78
 clock nets open at their Metal1 pins, because the detailed router took the
 session's clock layer range (Metal4 to Metal5) for their pin access too.
-The second try, with tighter limits, buffered 130 nets, and its incremental
-global route then stopped:
+The second try, without that range and with tighter limits (250 fF,
+2.0 ns), buffered 130 nets, and its incremental global route then stopped:
 
 ::
 
   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-The repair stage is therefore not on the sign-off path, and the release
-signs off engine-route-3 as routed. Not checked: whether the congestion
-comes from the clock layer range or from the 213 rerouted nets.
+The third try kept the global route stage's settings until the global
+routes existed and stopped the same way, so the congestion comes with the
+213 rerouted nets rather than with the layer settings. Its cause was not
+found. The repair stage is therefore not on the sign-off path, and the
+release signs off engine-route-3 as routed.
