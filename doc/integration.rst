@@ -10,7 +10,7 @@ clock, the resets, the AXI4-Lite slave and the test ports sit on the south
 edge of the centre column. Bands on Metal5 are kept free of the block's own
 wires over the whole outline, so that chip-level nets can cross it.
 
-The figures below come from the routed top of run engine-route-7 and the
+The figures below come from the routed top of run engine-route-9 and the
 routed partition of run slice-route-2, as listed in Runs, except where a
 table names engine-route-3 or slice-route-1: those tables (outline, pins,
 input capacitance, scan chains, shift results, band grid) were measured on
@@ -99,6 +99,36 @@ are related to ``clk``.
      - 1.32 V, -40 C
      - 1.32 V, -55 C
      - 0.88 times nominal
+
+The top's sign-off times each partition by its timing view, and the own
+flat check (``make flat-timing``) times both levels' netlists together with
+each level's sign-off extraction. Their worst slacks in the functional mode
+of engine-route-9 with slice-route-2 lie within 0.04 ns of each other. The
+two columns are the worst endpoints of each analysis, not the same path.
+
+.. list-table:: Worst slack, sign-off with the partition's views against flat timing, func (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, views
+     - Setup, flat
+     - Hold, views
+     - Hold, flat
+   * - slow
+     - +0.163
+     - +0.126
+     - +0.167
+     - +0.176
+   * - typical
+     - +1.470
+     - +1.434
+     - +0.080
+     - +0.106
+   * - fast
+     - +1.851
+     - +1.823
+     - +0.022
+     - +0.048
 
 Outline and placement
 ---------------------
@@ -215,7 +245,7 @@ the roots of the top's own tree. ``axi_clk`` is ``clk`` through the clock
 gate ``sg13g2_slgcp_1`` and is a branch of the same tree, balanced with it.
 The chip supplies one clock pin only.
 
-.. list-table:: Clock arrival from the clk pin, engine-route-7 with slice-route-2, sign-off extraction (ns)
+.. list-table:: Clock arrival from the clk pin, engine-route-9 with slice-route-2, sign-off extraction (ns)
    :header-rows: 1
 
    * - Corner
@@ -226,39 +256,41 @@ The chip supplies one clock pin only.
      - Flat, latest
      - Flat skew
    * - slow
-     - 4.136
-     - 4.343
-     - 4.576
-     - 0.440
-     - 4.576
-     - 0.440
+     - 4.325
+     - 4.476
+     - 4.637
+     - 0.312
+     - 4.649
+     - 0.324
    * - typical
-     - 2.634
-     - 2.754
-     - 2.899
-     - 0.265
-     - 2.912
-     - 0.278
+     - 2.756
+     - 2.836
+     - 2.956
+     - 0.200
+     - 2.970
+     - 0.215
    * - fast
-     - 1.781
-     - 1.872
-     - 1.995
-     - 0.214
-     - 1.995
-     - 0.214
+     - 1.871
+     - 1.927
+     - 2.030
+     - 0.159
+     - 2.030
+     - 0.159
 
 The top's registers are its 2,778 registers of ``clk`` and ``axi_clk``
 (``make clock-engine``). The flat figures take all 13,570 registers of both
 levels (``make clock-flat``), whose earliest is a top register. The limits are
-0.25 ns of skew at the top, 0.6 ns flat and 5.1 ns of flat insertion delay.
+0.35 ns of skew at the top, 0.6 ns flat and 5.1 ns of flat insertion delay.
+The top's earliest registers are those of the AXI slave, behind its two
+clock gates in the south strip.
 
 The port budgets count from the mean arrival at the top's registers, so the
 budgets hold when the chip's registers that face the block's ports are
 clocked at about that mean arrival, and the chip's tree reaches the ``clk``
-pin earlier by the same amount. The timing views of engine-route-7 give
-``clk`` a ``min_clock_tree_path`` of 1.936 ns and a ``max_clock_tree_path``
-of 4.432 ns at the slow corner (rise), 1.262 and 2.849 ns at the typical
-corner and 0.883 and 2.001 ns at the fast corner. The minimum is the arrival
+pin earlier by the same amount. The timing views of engine-route-9 give
+``clk`` a ``min_clock_tree_path`` of 2.043 ns and a ``max_clock_tree_path``
+of 4.477 ns at the slow corner (rise), 1.327 and 2.907 ns at the typical
+corner and 0.924 and 2.038 ns at the fast corner. The minimum is the arrival
 at the partitions' clock pins and the maximum that at the latest register,
 so a chip tree must balance on the registers' mean arrival in the table
 above, not on the minimum.
@@ -495,7 +527,8 @@ The abstract obstructs Metal1 to Metal4 over the whole outline and Metal5
 outside the bands. A chip-level net therefore crosses the block horizontally
 on Metal5 inside a band, and enters or leaves it at the west or east edge or
 through a via to the layers above. It cannot connect to anything in the
-block. The abstract leaves TopMetal1 open outside the supply straps and holds
+block. The abstract leaves TopMetal1 open outside the supply straps and the
+eight short straps beside the row-store macros, which it obstructs, and holds
 nothing on TopMetal2. The channel between the partitions (y 918.54 to
 952.56 um) lies between bands 20 and 21 and holds the top's stream buses and
 pins on Metal3 and Metal5. It is not a band.
@@ -504,11 +537,12 @@ Supply
 ------
 
 The block has one supply, VDD at 1.2 V with VSS. Its pins are the TopMetal1
-straps, which run over the whole height of the block. The abstract of
-engine-route-7 also lists 8 Metal1 shapes of each supply at the rails' ends
-on the west and east edges in the channels (see Open items), which the chip
-must leave unconnected. The chip's straps on TopMetal2 cross them and connect
-through TopVia2.
+straps on the partitions' strap tracks, which run over the whole height of
+the block: 95 of VDD and 92 of VSS (engine-route-9). The grid also has eight
+short VSS straps on TopMetal1, 235.62 um long, at x 1560.06 and 2305.62 um
+beside the row-store macros, off the strap tracks; they are not pins, and
+the abstract obstructs them. The chip's straps on TopMetal2 cross the pins
+and connect through TopVia2.
 
 Both levels build their grid the same way. The Metal1 rails reach every
 TopMetal1 strap of their net through a via stack, and no supply strap runs
@@ -549,7 +583,7 @@ the SRAMs, where they connect the macros' Metal4 supply pins to TopMetal1.
 
 The strap pattern on TopMetal1 maps onto itself under MY.
 
-.. list-table:: Static IR drop, slice-route-2 and engine-route-7 (``make ir-sum``)
+.. list-table:: Static IR drop, slice-route-2 and engine-route-9 (``make ir-sum``)
    :header-rows: 1
 
    * - Rail
@@ -559,13 +593,13 @@ The strap pattern on TopMetal1 maps onto itself under MY.
      - Limit, flat
    * - VDD
      - 0.104%
-     - 0.120%
-     - 0.224%
+     - 0.117%
+     - 0.221%
      - 3%
    * - VSS
      - 0.149%
-     - 0.127%
-     - 0.276%
+     - 0.120%
+     - 0.269%
      - 3%
 
 Each level's limit is 1.5%. The drop is computed with ideal supplies on the
@@ -590,19 +624,20 @@ Estimates
        partition's inputs covers the difference. The flat check
        with both levels' sign-off extraction found -0.036 ns of hold on a
        path into partition 2 in engine-route-3, without that budget, and
-       +0.033 ns at the fast corner in engine-route-4, with it.
-     - slice-route-2, engine-route-4
+       +0.033 ns at the fast corner in engine-route-4 and +0.048 ns in
+       engine-route-9, with it.
+     - slice-route-2, engine-route-9
    * - Timing views of the top
      - Written from the flow's nominal extraction at every corner, while
        sign-off reads 1.12 and 0.88 times the capacitance at the slow and fast
        corners. Their minimum clock tree path is the partitions' clock pins
        (see Clock).
-     - engine-route-7
+     - engine-route-9
    * - Extraction
      - The kit's extraction rules are nominal only. The slow and fast
        corners scale the nominal capacitance, in sign-off and in the slow
        and fast parasitics of the views alike.
-     - engine-route-7
+     - engine-route-9
    * - SRAM fast corner
      - The SRAM's fast view is at -55 C, the standard cells' at -40 C.
      - every run
@@ -610,26 +645,26 @@ Estimates
      - Activity from the bench without cell delays, so glitch power is left
        out. Each partition counts with the 26.77 mW of its own run. IR drop
        is static only.
-     - slice-route-2, engine-route-7
+     - slice-route-2, engine-route-9
    * - Partition and SRAMs in the top's checks
      - The top was routed against the partition's abstract. The top's DRC
        and LVS treat the partitions and the SRAMs as black boxes, and the
        partition's own run passed both, so the merged layout has not been
        checked as a whole.
-     - slice-route-2, engine-route-7
+     - slice-route-2, engine-route-9
    * - Antenna at the partition's inputs
      - Not checked, since the partition's abstract has no gate area.
-     - engine-route-7
+     - engine-route-9
    * - Density
      - Not checked at either level.
-     - slice-route-2, engine-route-7
+     - slice-route-2, engine-route-9
 
 Open items
 ----------
 
-The top's sign-off run of engine-route-7 passes 27 checks and stays open on
-slack and electrical, on the rows below. The partition's sign-off run of
-slice-route-2 ends SIGNOFF PASS. Every open item is a row of the project's
+The whole sign-off run of each level ends SIGNOFF PASS: the top's of
+engine-route-9 and the partition's of slice-route-2. What the requirements
+ask beyond the sign-off command and is not met is a row of the project's
 pending list.
 
 .. list-table:: Open items
@@ -639,28 +674,14 @@ pending list.
    * - Item
      - Figure
      - Effect at the chip
-   * - Hold at the row store
-     - -0.004 ns from ``u_bank_arb_1/read_addr[0]`` to
-       ``u_bank_sram_1/u_macro/B_ADDR[0]``, two endpoints, fast corner, also
-       in flat timing (engine-route-7)
-     - None at the ports.
-   * - Slew on ``test_mode``
-     - 29 clock-gate ``SCE`` pins up to 2.575 ns against 2.507 ns, slow
-       corner (engine-route-7)
-     - ``test_mode`` is static within a mode. None at the other ports.
-   * - Skew of the top
-     - 0.440 ns against 0.25 ns at the slow corner, 0.265 ns at the typical
-       corner (engine-route-7)
-     - None. The flat skew of 0.440 ns is within 0.6 ns.
    * - Rule reports
-     - 126 of 545 trunk nets at the top (engine-route-7) and 37 of 187 in
+     - 127 of 529 trunk nets at the top (engine-route-9) and 37 of 187 in
        the partition (slice-route-2) have Metal2 or Metal3 segments beyond
        the 5 um pin-access allowance
      - None. No block wire is on a reserved track.
-   * - Supply pins of the abstract
-     - VDD and VSS each keep 8 Metal1 shapes at the rails' ends on the west
-       and east edges in the channels, beside their TopMetal1 straps
-       (engine-route-7)
-     - The chip must connect only to the TopMetal1 straps.
+   * - Repair stage
+     - The repair stage on the routed database is not the last stage of
+       ``make signoff``; both levels close without it
+     - None.
 
 What is missing from the hand-off is listed under Hand-off views.

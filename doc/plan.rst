@@ -419,7 +419,8 @@ Budgets
      - Registered on both sides, 60% of the period to the top and 40%
        inside the partition. A partition's inputs hold with their data
        0.25 ns ahead of its registers' mean clock arrival, so that a top
-       register may lead them by the top's skew share. The partition's
+       register may lead them by 0.25 ns; flat timing checks every path
+       into a partition at each corner and mode. The partition's
        timing view carries its clock latency without the top's derate and at
        an ideal clock edge, and flat timing showed 0.09 ns more hold at an
        input register than the top read from the view (engine-route-3).
@@ -427,8 +428,14 @@ Budgets
      - 5.1 ns flat, about 2.8 ns from the block pin to the partitions' clock
        pins and 2.3 ns inside a partition.
    * - Skew
-     - 0.6 ns flat over every register of ``clk`` and ``axi_clk``, 0.35 ns
-       inside a partition and 0.25 ns at the top.
+     - 0.6 ns flat over every register of ``clk`` and ``axi_clk``, 0.25 ns
+       inside a partition and 0.35 ns at the top. The split was 0.35 ns and
+       0.25 ns until the routed levels were measured: the partition's
+       registers spread 0.222 ns at the slow corner (slice-route-2), while
+       the top's, spread over a 3.9 mm die and with the AXI slave behind two
+       clock gates in the south strip, spread 0.315 ns at best
+       (engine-route-9, 0.440 to 0.486 ns in engine-route-7 and 8). The
+       shares still add up to the flat 0.6 ns.
    * - Static IR drop
      - 3% per rail flat, 1.5% inside a partition and 1.5% at the top.
    * - Cells

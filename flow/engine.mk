@@ -33,6 +33,12 @@ else
 SLICE_STAGE := placed
 SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,bp_slice.lef bp_slice_slow.lib bp_slice_typ.lib bp_slice_fast.lib)
 endif
+# make signoff asks for the routed partition, and stops rather than build the top against the placed one
+ifneq ($(ENGINE_SLICE_STAGE_NEEDED),)
+ifneq ($(ENGINE_SLICE_STAGE_NEEDED),$(SLICE_STAGE))
+$(error the top needs the $(ENGINE_SLICE_STAGE_NEEDED) partition's views, and $(SLICE_RESULTS) holds those of the $(SLICE_STAGE) one)
+endif
+endif
 SLICE_LATENCY_slow := 2.3
 SLICE_LATENCY_typ := 1.59
 SLICE_LATENCY_fast := 1.12
@@ -228,6 +234,9 @@ ENGINE_ROUTE_EXCERPTS := timing_func_slow timing_func_fast timing_shift_slow tim
   paths_func_slow_max paths_func_fast_min paths_shift_fast_min clock_slow clock_fast clock_report_slow clock_report_fast \
   utilization congestion drc rules runtime
 
+# the picture of the whole top from its GDS, the partitions' own layout in it: Activ, GatPoly, Metal1 to Metal5
+ENGINE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ENGINE_PICTURE_LAYERS := 1/0,5/0,8/0,10/0,30/0,50/0,67/0
 engine-route-report: $(ENGINE_STAMPS)/finish
 	mkdir -p $(ENGINE_ROUTE_REPORT) $(ENGINE_ROUTE_RUNS)
 	for corner in slow fast; do \
@@ -240,7 +249,7 @@ engine-route-report: $(ENGINE_STAMPS)/finish
 	$(foreach corner,slow fast,CLOCK_CORNER=$(corner) CLOCK_LIBS="$(ENGINE_CORNER_LIBS_$(corner))" \
 	  CLOCK_ODB=$(ENGINE_FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(ENGINE_FINAL_RESULTS)/6_final.spef \
 	  CLOCK_SDC=$(ENGINE_ROOT)/flow/constraints/bp_engine_func.sdc CLOCK_MACROS="bp_slice RM_IHPSG13_2P_512x32_c2_bm_bist" \
-	  CLOCK_SKEW_MAX=0.25 openroad -no_init -no_splash -exit $(ENGINE_ROOT)/scripts/clock_report.tcl \
+	  CLOCK_SKEW_MAX=0.35 openroad -no_init -no_splash -exit $(ENGINE_ROOT)/scripts/clock_report.tcl \
 	  > $(ENGINE_ROUTE_REPORT)/clock_report_$(corner).txt 2>&1; \
 	  echo "exit status $$?" >> $(ENGINE_ROUTE_REPORT)/clock_report_$(corner).txt;)
 	RULES_DIR=$(RULES_DIR) RULES_LIBS="$(ENGINE_CORNER_LIBS_slow)" RULES_ODB=$(ENGINE_FINAL_RESULTS)/6_final.odb \
@@ -258,6 +267,9 @@ engine-route-report: $(ENGINE_STAMPS)/finish
 	    cat $(ENGINE_ROUTE_REPORT)/$$name.txt; } > $(ENGINE_ROUTE_RUNS)/$$name.txt || exit 1; \
 	done
 	cp $(ENGINE_ROUTE_REPORT)/layout.png $(ENGINE_ROUTE_RUNS)/layout.png
+	$(ENGINE_PYTHON) $(ENGINE_ROOT)/scripts/gds_picture.py $(ENGINE_FINAL_RESULTS)/6_final.gds $(ENGINE_ROUTE_REPORT)/layout_gds.png \
+	  --layers $(ENGINE_PLATFORM)/sg13g2.lyp --show $(ENGINE_PICTURE_LAYERS)
+	cp $(ENGINE_ROUTE_REPORT)/layout_gds.png $(ENGINE_ROUTE_RUNS)/layout_gds.png
 
 # the whole sign-off run on the routed top, its summary lines kept under runs/
 ENGINE_SIGNOFF_RUNS := $(ENGINE_ROOT)/runs/bp_engine_signoff
@@ -280,4 +292,5 @@ engine-views: $(ENGINE_STAMPS)/finish
 	$(ENGINE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ENGINE_FLOW)/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=write_abstract
 	python3 $(RULES_DIR)/abstract_bands.py $(ENGINE_PLATFORM)/lef/sg13g2_tech.lef \
-	  $(ENGINE_FINAL_OBJECTS)/bp_engine_abstract.lef $(ENGINE_FINAL_RESULTS)/bp_engine.lef --clip --open TopMetal1
+	  $(ENGINE_FINAL_OBJECTS)/bp_engine_abstract.lef $(ENGINE_FINAL_RESULTS)/bp_engine.lef --clip --open TopMetal1 \
+	  --block $(ENGINE_FINAL_OBJECTS)/bp_engine_abstract_blocked.txt

@@ -189,6 +189,33 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 343,480
+   * - engine-route-8
+     - bp_engine
+     - routed, GDS, views; sign-off run stopped in drc, not kept
+     - +0.406 (flow's extraction)
+     - 0
+     - +0.016 (flow's extraction)
+     - 0
+     - 0
+     - 358,166
+   * - engine-eco-5
+     - bp_engine
+     - repair stage on engine-route-8, detailed route stuck at 8 violations, stopped, not kept
+     - not read
+     - not read
+     - +0.054 (stage's own extraction)
+     - 0
+     - 8
+     - not read
+   * - engine-route-9
+     - bp_engine
+     - routed, GDS, views, whole sign-off run (all checks pass)
+     - +0.163 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - 0
+     - 357,829
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -302,9 +329,19 @@ engine-trial-1 to engine-route-7
 
 The trials of stream register and AXI slave placement, the top built on
 slice-route-2 (engine-route-4), the run that stopped at the fill stage, the
-run that balanced the tree again at global route, and engine-route-7, the
-top that this release carries, are recorded in
-``bp_engine_route/record.rst``. The excerpts and the layout picture in
-``bp_engine_route/`` and the sign-off summary in ``bp_engine_signoff/``
-come from engine-route-7, and ``bp_engine_route/own_checks.txt`` holds the
-own checks of engine-route-7 and slice-route-2.
+run that balanced the tree again at global route, and engine-route-7 are
+recorded in ``bp_engine_route/record.rst``.
+
+engine-route-8, engine-eco-5 and engine-route-9
+-----------------------------------------------
+
+engine-route-8 repaired hold with 0.15 ns of margin, let the electrical
+repair see the ``test_mode`` net, and built the supply pins from TopMetal1
+alone; its hold and slew misses were gone. engine-route-9 added the supply
+pins' restriction to the strap tracks and the tree balanced on Metal4
+clock wires, and its whole sign-off run passes every check. engine-eco-5
+tried the repair stage on engine-route-8. The records are in
+``bp_engine_route/record.rst``. The excerpts and the layout pictures in
+``bp_engine_route/`` and the sign-off summary in ``bp_engine_signoff/`` come
+from engine-route-9, and ``bp_engine_route/own_checks.txt`` holds the own
+checks of engine-route-9 and slice-route-2.

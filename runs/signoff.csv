@@ -1,17 +1,17 @@
 name,figure,value
 bp_engine,bench_updates_per_cycle,8
-bp_engine,cell_area_um2,343480
+bp_engine,cell_area_um2,357829
 bp_engine,core_area_um2,7.23532e+06
 bp_engine,die_area_um2,7.23532e+06
 bp_engine,excepted_endpoints,0
 bp_engine,exceptions,2
-bp_engine,hold_slack_ns,-0.004403
+bp_engine,hold_slack_ns,0.022187
 bp_engine,period_ns,8.6806
-bp_engine,power_mw,121.42
-bp_engine,setup_slack_ns,0.063776
+bp_engine,power_mw,121.416
+bp_engine,setup_slack_ns,0.163371
 bp_engine,synth_cells,10853
 bp_engine,timed_endpoints,12692
-bp_engine,wire_length_um,1.54516e+06
+bp_engine,wire_length_um,1.56333e+06
 bp_slice,bench_updates_per_cycle,8
 bp_slice,cell_area_um2,403122
 bp_slice,core_area_um2,1.40735e+06

@@ -229,6 +229,14 @@ lassign [lrange $ranked 0 1] earliest_pin earliest
 lassign [lrange $ranked end-1 end] latest_pin latest
 set skew [expr { $latest - $earliest }]
 set mean [expr { [tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks] }]
+# every register's arrival, for reading where the spread comes from
+if { [setting CLOCK_SINKS_FILE] != "" } {
+  set sinks_file [open [setting CLOCK_SINKS_FILE] w]
+  foreach { pin latency } $ranked {
+    puts $sinks_file [format "%.4f %s" $latency $pin]
+  }
+  close $sinks_file
+}
 puts [format "%d register clock pins of %s, the rising edge %.3f to %.3f ns from the clock pin, mean %.3f ns" \
   [dict size $sinks] [join $clocks " and "] $earliest $latest $mean]
 puts [format "earliest %s %.3f ns, latest %s %.3f ns" $earliest_pin $earliest $latest_pin $latest]

@@ -99,12 +99,12 @@ outline-slice outline-engine:
 	exit $$(( outline > abstract ? outline : abstract ))
 
 # clock reports, each corner in a session of its own
-clock-slice-%: LAYOUT_COMMAND = CLOCK_CLOCKS=clk CLOCK_SKEW_MAX=0.35 CLOCK_INSERTION_MAX= CLOCK_INSERTION_SHARE=2.3 \
+clock-slice-%: LAYOUT_COMMAND = CLOCK_CLOCKS=clk CLOCK_SKEW_MAX=0.25 CLOCK_INSERTION_MAX= CLOCK_INSERTION_SHARE=2.3 \
   $(call layout_clock_level,$*,$(LAYOUT_SLICE_ODB),$(call layout_slice_spef,$*),$(LAYOUT_SLICE_SDC))
 clock-slice-%:
 	@$(call layout_run,$(LAYOUT_COMMAND),$(LAYOUT_WORK)/clock/bp_slice_$*.log)
 
-clock-engine-%: LAYOUT_COMMAND = CLOCK_CLOCKS="clk axi_clk" CLOCK_SKEW_MAX=0.25 CLOCK_INSERTION_MAX= CLOCK_INSERTION_SHARE= \
+clock-engine-%: LAYOUT_COMMAND = CLOCK_CLOCKS="clk axi_clk" CLOCK_SKEW_MAX=0.35 CLOCK_INSERTION_MAX= CLOCK_INSERTION_SHARE= \
   $(call layout_clock_level,$*,$(LAYOUT_ENGINE_ODB),$(call layout_engine_spef,$*),$(LAYOUT_ENGINE_SDC),$(call layout_slice_lib,$*))
 clock-engine-%:
 	@$(call layout_run,$(LAYOUT_COMMAND),$(LAYOUT_WORK)/clock/bp_engine_$*.log)

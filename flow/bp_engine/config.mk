@@ -68,7 +68,10 @@ export GPL_TIMING_DRIVEN ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # timing repair
-export HOLD_SLACK_MARGIN ?= 0.1
+# the last global route and the antenna diodes after the repair, then extraction, moved hold at a row-store
+# address pin by 0.1 ns (+0.101 ns at the repair, -0.004 ns at sign-off in engine-route-7), so repair aims
+# 0.15 ns past zero
+export HOLD_SLACK_MARGIN ?= 0.15
 # sign-off's slow corner at 1.12 times the extracted capacitance read the vox_ready path 0.24 ns slower than
 # the flow's own extraction (engine-route-4), so repair aims that far past zero
 export SETUP_SLACK_MARGIN ?= 0.2

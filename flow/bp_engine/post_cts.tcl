@@ -16,6 +16,11 @@ foreach net [sta::find_all_clk_nets] {
   $net setSigType CLOCK
 }
 set_propagated_clock [all_clocks]
+# clock wires estimated as Metal4, where the trunk rule routes every net that passes the clock on. with the
+# platform's clock wire (about four times Metal4's resistance), the balancing chains' sg13g2_buf_1 cells
+# that drive long nets read up to 0.1 ns slower than extracted, so the AXI registers, behind two of them,
+# came out 0.34 ns earlier than their target and 0.2 ns ahead of the other registers (engine-route-8)
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 balance_tree clk
 detailed_placement

@@ -62,16 +62,34 @@ foreach strap [dict keys $straps] {
 }
 utl::report "partition straps joined: [dict size $straps]"
 
-# supply pins on TopMetal1 only
-# pdngen also makes pins of the Metal1 rails that end on the die's edge in the channels, and the chip
-# connects over TopMetal1
+# supply pins on TopMetal1 only, on the strap tracks
+# pdngen also makes pins of the Metal1 rails that end on the die's edge in the channels, some of them in the
+# same pin as TopMetal1 straps, and of the short TopMetal1 straps that it adds beside the row-store macros,
+# off the strap tracks. the chip connects over the straps on the partitions' tracks, so each supply's pin is
+# built again from its TopMetal1 boxes on those tracks alone; the other shapes stay as wires.
 foreach net {VDD VSS} {
-  foreach bpin [[lindex [[$block findNet $net] getBTerms] 0] getBPins] {
-    set boxes [$bpin getBoxes]
-    if {[llength $boxes] && [llength [lmap box $boxes {expr {[[$box getTechLayer] getName] ne "TopMetal1" ? $box : [continue]}}]] == [llength $boxes]} {
-      odb::dbBPin_destroy $bpin
+  set bterm [lindex [[$block findNet $net] getBTerms] 0]
+  set boxes {}
+  set dropped 0
+  set off_track 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $layer} {
+        incr dropped
+      } elseif {![dict exists $pattern $net [$box getDX] [expr {[$box xMin] % $pitch}]]} {
+        incr off_track
+      } else {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
+    odb::dbBPin_destroy $bpin
   }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    odb::dbBox_create $bpin $layer {*}$box
+  }
+  $bpin setPlacementStatus FIRM
+  utl::report "$net pin: [llength $boxes] TopMetal1 boxes, $off_track off the strap tracks and $dropped on other layers left out"
 }
 
 # rails under the bands

@@ -30,7 +30,16 @@ foreach net [sta::find_all_clk_nets] {
 utl::report "clock buffers upsized for slew: $upsized"
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_design_helper
+# the flow's constraints hold test_mode at 0, which hides its net from the electrical repair, while sign-off
+# judges its slew in every mode (29 clock-gate test-enable pins over the limit in engine-route-7). the case
+# analysis is lifted for the electrical repair alone, so that setup and hold repair still time the core as
+# before.
+proc repair_design_test_mode {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design_helper
+  set_case_analysis 0 [get_ports test_mode]
+}
+repair_design_test_mode
 repair_timing_helper
 antenna_cells
 global_connect
@@ -40,7 +49,7 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # a second round for what the new routes moved
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design_test_mode
 repair_timing_helper
 antenna_cells
 global_connect

@@ -106,6 +106,29 @@ def carve(lines, band_list, outline=None, open_layers=()):
     return out, removed
 
 
+def block(out, entries):
+    """Adds obstruction rectangles to the OBS section of the carved abstract, one layer group each."""
+    groups = {}
+    for entry in entries:
+        words = entry.split()
+        if not words:
+            continue
+        if len(words) != 5:
+            sys.exit("unreadable obstruction line: %s" % entry)
+        groups.setdefault(words[0], []).append(tuple(Decimal(w) for w in words[1:5]))
+    if not groups:
+        return 0
+    at = next((i for i, l in enumerate(out) if l.split() == ["OBS"]), None)
+    if at is None:
+        sys.exit("no OBS section to add obstructions to")
+    added = []
+    for layer, rects in groups.items():
+        added.append("    LAYER %s ;\n" % layer)
+        added.extend("      RECT %s %s %s %s ;\n" % rect for rect in rects)
+    out[at + 1:at + 1] = added
+    return sum(len(rects) for rects in groups.values())
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tech_lef")
@@ -114,6 +137,8 @@ def main():
     parser.add_argument("--clip", action="store_true", help="clip obstructions to the outline")
     parser.add_argument("--open", action="append", default=[], metavar="LAYER",
                         help="drop the obstructions of a layer that the block uses for pins alone")
+    parser.add_argument("--block", metavar="FILE",
+                        help="obstructions to add after opening, a line 'LAYER x1 y1 x2 y2' in um each")
     args = parser.parse_args()
     tech_lef, abstract, target = args.tech_lef, args.abstract, args.target
     lines = open(abstract).readlines()
@@ -128,6 +153,9 @@ def main():
     band_list = list(bands(metal5_pitch(tech_lef), height))
     outline = (width, height) if args.clip else None
     out, carved = carve(lines, band_list, outline, args.open)
+    if args.block:
+        added = block(out, open(args.block).read().split("\n"))
+        print("%d obstruction rectangles added from %s" % (added, args.block))
     open(target, "w").writelines(out)
     print("%d %s obstruction rectangles cut around %d bands" % (carved, LAYER, len(band_list)))
 

@@ -66,6 +66,10 @@ foreach net [sta::find_all_clk_nets] {
     if { ![$iterm isInputSignal] } {
       continue
     }
+    # a partition's or a macro's clock pin keeps its latency: a buffer of its own there cost hold in engine-eco-4
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if { [get_property $pin slew_max] > 0.2 } {
       lappend slow $iterm
@@ -137,8 +141,24 @@ foreach check {-max_capacitance -max_slew} {
   sta::with_output_to_variable violators { report_check_types $check -violators }
   foreach line [split $violators \n] {
     if { [regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      # the report names the pin over its limit, mostly a load: its net's driver gets the buffer
       set pin [sta::find_pin $name]
-      if { $pin ne "NULL" && [$pin is_driver] && $name ni $drivers } {
+      if { $pin eq "NULL" } {
+        continue
+      }
+      if { ![$pin is_driver] } {
+        set driver ""
+        set iterator [[$pin net] pin_iterator]
+        while { [$iterator has_next] } {
+          set other [$iterator next]
+          if { [$other is_driver] && ![$other is_top_level_port] } {
+            set driver [get_full_name $other]
+          }
+        }
+        $iterator finish
+        set name $driver
+      }
+      if { $name ne "" && $name ni $drivers } {
         lappend drivers $name
       }
     }
@@ -153,8 +173,17 @@ foreach port $::eco_case_ports {
   set_case_analysis 0 [get_ports $port]
 }
 
-# hold on the extraction
+# hold on the extraction. a hold cell goes in at the driver and can take a long wire with it, so slew and
+# capacitance are repaired once more after it (a hold cell at a row_data port drove 0.20 pF with a 1.28 ns
+# slew in engine-eco-4)
 repair_timing -setup_margin 0 -hold_margin 0.05 -verbose
+foreach port $::eco_case_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -verbose
+foreach port $::eco_case_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # legalize the new and resized cells, and keep every other cell where it was routed
 set locked {}

@@ -310,3 +310,156 @@ hold from ``row_data``. The incremental detailed route after the diode
 moved did not reroute the diode's net, which left it open. The next run
 drops the second balancing and destroys the wires of every cell that the
 legalizer moves before routing them again.
+
+engine-route-7
+--------------
+
+The top of engine-route-6 without the second balancing, with every cell
+that the legalizer moves after the antenna repair routed again. Its whole
+sign-off run passed 27 checks and stayed open on two:
+
+::
+
+  fail hold/func/fast_1p32V_m40C: -0.0044 ns, u_bank_arb_1/read_addr[0] to u_bank_sram_1/u_macro/B_ADDR[0]
+  fail slew/*/slow_1p08V_125C: 29 pins over 2.507 ns, worst 2.575 ns at antenna_265/A (the test_mode net)
+
+Setup met with +0.064 ns. The own checks found the rule report at 126 of
+545 trunk nets, the top's own registers spread over 0.440 ns at the slow
+corner, flat hold at -0.004 ns on the same path, and the abstract with 8
+Metal1 shapes of each supply in its TopMetal1 pins.
+
+engine-route-8
+--------------
+
+Three causes were read from engine-route-7 and fixed together.
+
+* Hold at the row-store address. The repair at global route ended with the
+  worst hold slack at +0.101 ns against its 0.1 ns margin. The database
+  that the stage wrote, after one more global route and the antenna diodes,
+  read the path at -0.066 ns on its global-route estimate (with one corner
+  loaded and with both), -0.016 ns on the flow's extraction and -0.0044 ns
+  at sign-off. The macro's hold time follows the slew at its ``B_CLK`` pin,
+  0.201 ns on the estimate and 0.129 ns extracted (library hold time
+  0.467 ns against 0.411 ns). The hold margin of the repair is now 0.15 ns.
+* The ``test_mode`` slew. The flow's constraints hold ``test_mode`` at 0,
+  which hides its net from the electrical repair, so the repair at global
+  route now lifts that case analysis for its slew and capacitance repair
+  alone and sets it again for the timing repair.
+* The abstract's supply pins. The cleanup after the grid builds each
+  supply's pin again from its TopMetal1 boxes alone, as the partition does.
+
+The flow's route report on the extraction: setup +0.406 ns (func, slow),
+hold +0.016 ns (func, fast), and no router violation. Its sign-off run was
+stopped in ``drc`` to start the next run; up to there the slack and
+electrical checks failed only on the two pending rows above, under which
+nothing failed any more. The read-back of the abstract found the Metal1
+shapes gone, but 8 TopMetal1 shapes of VSS off the strap tracks in the pin:
+
+::
+
+  FAIL  TopMetal1 straps (VDD 95, VSS 100) on the partitions' strap tracks, pitch 72.96 um, off: VSS at 1560.06 97.65 1562.26 333.27, ...
+
+These are short straps, 235.62 um long, that pdngen adds beside the four
+row-store macros at x 1560.06 and 2305.62 um. The same shapes were in the
+abstract of engine-route-7, whose read-back failed on them too. The
+top's skew was 0.486 ns at the slow corner (4.074 to 4.560 ns).
+
+The clock paths of three registers, read on this database with the
+extraction and with the placement estimate that the tree's balancing uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register clock pin (late arrival, slow)
+     - Extracted (ns)
+     - Placement estimate (ns)
+     - Estimate with Metal4 clock wires (ns)
+   * - ``u_xbar/bank_data[119]``
+     - 4.333
+     - 4.366
+     - 4.339
+   * - ``u_merge/beat_data[199]``
+     - 4.101
+     - 4.274
+     - 4.210
+   * - ``u_axi_regs/s_axi_rdata[5]``
+     - 3.871
+     - 4.208
+     - 4.059
+
+The AXI branch loses most of its 0.337 ns in two ``sg13g2_buf_1``
+balancing cells that drive long nets (0.072 and 0.099 ns) and in the AXI
+slave's read gate: the platform's clock wire has about four times Metal4's
+resistance, while every net that passes the clock on is routed on Metal4
+and Metal5 under the trunk rule.
+
+engine-eco-5
+------------
+
+The repair stage, with its halfway buffering reading the load pins that the
+violator report names, a slew and capacitance repair after its hold repair,
+and no buffer of its own at a macro's or partition's clock pin, ran on a
+copy of engine-route-8 at four threads. On the stage's own extraction it
+found no setup miss, and its 12 hold endpoints stood at +0.054 ns, above its
+0.05 ns margin, so it inserted no hold cell. Its tighter session limits
+(0.25 pF and 2.0 ns) found 111 capacitance violations and inserted 62
+buffers, then 10 more after the hold step. The detailed route of the changed
+nets went from 525 violations to 8 and stayed at 8 through 16 iterations on
+its stubborn tiles; the stage was stopped after 38 minutes and is not kept.
+
+engine-route-9
+--------------
+
+engine-route-8 with two more fixes:
+
+* The supply pins take only the TopMetal1 boxes on the partitions' strap
+  tracks. The 8 short straps beside the row-store macros stay wires of the
+  grid, and the abstract keeps them as TopMetal1 obstructions.
+* The tree is balanced with every clock wire estimated as Metal4
+  (``set_wire_rc -clock -layer Metal4`` in the tree stage), the layer that
+  the trunk rule routes the nets that pass the clock on.
+
+The edit of the tree stage reached engine-route-9 because the file changed
+while the run was still placing; a second run of the same scripts at four
+threads in another folder gave the same clock figures at all three corners.
+The whole sign-off run passes every check but ``record``, which compares
+with the figures of engine-route-7 (cell area 357,830 um2 against 343,480);
+a run with ``--record`` then wrote this run's figures. Figures at sign-off
+and from the own checks on the sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-route-7
+     - engine-route-9
+   * - Setup WNS, slow (ns)
+     - +0.064
+     - +0.163
+   * - Hold WNS, fast (ns)
+     - -0.004
+     - +0.022
+   * - Slew pins over the limit
+     - 29
+     - 0
+   * - Top's registers, skew slow / typical / fast (ns)
+     - 0.440 / 0.265 / 0.214
+     - 0.312 / 0.200 / 0.159
+   * - Flat skew and insertion delay, slow (ns)
+     - 0.440, 4.576
+     - 0.324, 4.649
+   * - Trunk nets at fault in the rule report
+     - 126 of 545
+     - 127 of 529
+   * - Cell area (um2)
+     - 343,480
+     - 357,830
+   * - Abstract read-back
+     - 3 failures
+     - pass
+
+The top's registers now spread 0.312 ns at the slow corner: the AXI slave's
+registers arrive 4.245 to 4.314 ns and the others 4.307 to 4.559 ns from
+the clock pin (flow's extraction). The specification's split of the 0.6 ns
+is now 0.25 ns inside a partition and 0.35 ns at the top, which both routed
+levels meet (the partition at 0.222 ns).
