@@ -80,17 +80,19 @@ signoff-early: slice-place engine-place
 # every level to GDS, the whole sign-off run of each, the hand-off views with the sign-off's parasitics per
 # corner, and the own checks of the layouts
 # the top is made by a make of its own once the partition is routed: engine.mk picks the partition's views
-# (placed or routed) when it is read, and in a fresh checkout that is before the partition's flow has run
+# (placed or routed) when it is read, and in a fresh checkout that is before the partition's flow has run.
+# the partition's make runs once: run again, it merges its GDS anew, whose new date stamp starts the top's
+# finish stage again and deletes the top's abstract
 signoff:
 	$(MAKE) slice-views
-	$(MAKE) engine-views ENGINE_SLICE_STAGE_NEEDED=routed
+	$(MAKE) engine-views ENGINE_SLICE_STAGE_NEEDED=routed SLICE_REFRESH=0
 	$(SIGNOFF) run signoff/bp_slice.toml --out build/signoff/bp_slice
-	$(MAKE) engine-signoff ENGINE_SLICE_STAGE_NEEDED=routed
+	$(MAKE) engine-signoff ENGINE_SLICE_STAGE_NEEDED=routed SLICE_REFRESH=0
 	$(MAKE) views VIEWS_FLOW=0
 	status=0; \
 	$(MAKE) -k rules-slice rules-engine outline-slice outline-engine clock-slice clock-engine clock-flat flat-timing ir-sum \
 	  || status=1; \
-	$(MAKE) -k scan-shift-slice scan-shift-engine xprop \
+	$(MAKE) -k scan-shift-slice scan-shift-engine xprop xprop-netlist \
 	  SCAN_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SCAN_ENGINE_ODB=$(ENGINE_FINAL_RESULTS)/6_final.odb \
 	  SCAN_SLICE_NETLIST=$(OWN_WORK)/netlist/bp_slice_final.v SCAN_ENGINE_NETLIST=$(OWN_WORK)/netlist/bp_engine_final.v \
 	  || status=1; \

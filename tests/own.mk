@@ -1,7 +1,7 @@
 OWN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OWN_WORK ?= $(OWN_ROOT)/build/ownsim
 
-.PHONY: scan-shift-slice scan-shift-engine scan-shift-bad xprop xprop-bad
+.PHONY: scan-shift-slice scan-shift-engine scan-shift-bad xprop xprop-bad xprop-netlist xprop-netlist-bad
 
 # scan shift, on the placed netlists unless other netlists are given
 SCAN_SLICE_ODB ?= $(OWN_ROOT)/build/flow/bp_slice/results/ihp-sg13g2/bp_slice/base/3_place.odb
@@ -60,4 +60,27 @@ xprop-bad:
 	  echo "xprop failed the RTL without the reset of vox_valid, but not on vox_valid"; exit 1; \
 	else \
 	  echo "xprop could not run on the RTL without the reset of vox_valid"; exit 1; \
+	fi
+
+# four-state reset check of the netlists, the placed ones unless others are given as for scan shift
+xprop-netlist: $(SCAN_ENGINE_NETLIST) $(SCAN_SLICE_NETLIST)
+	python3 $(OWN_ROOT)/tests/xprop/xprop_netlist.py --netlist $(SCAN_ENGINE_NETLIST) --partition $(SCAN_SLICE_NETLIST) \
+	  --rtl $(XPROP_RTL) --work $(OWN_WORK)/xprop_netlist
+
+# the top netlist with the register of vox_valid holding its value in reset, which must fail on vox_valid
+xprop-netlist-bad: $(SCAN_ENGINE_NETLIST) $(SCAN_SLICE_NETLIST)
+	python3 $(OWN_ROOT)/tests/xprop/break_reset.py $(SCAN_ENGINE_NETLIST) $(OWN_WORK)/xprop_netlist_bad/bp_engine_broken.v
+	@status=0; \
+	python3 $(OWN_ROOT)/tests/xprop/xprop_netlist.py --netlist $(OWN_WORK)/xprop_netlist_bad/bp_engine_broken.v \
+	  --partition $(SCAN_SLICE_NETLIST) --rtl $(XPROP_RTL) --work $(OWN_WORK)/xprop_netlist_bad \
+	  > $(OWN_WORK)/xprop_netlist_bad/check.log 2>&1 || status=$$?; \
+	cat $(OWN_WORK)/xprop_netlist_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^xprop: vox_valid' $(OWN_WORK)/xprop_netlist_bad/check.log; then \
+	  echo "xprop rejected the netlist without the reset of vox_valid, as it must"; \
+	elif [ $$status -eq 0 ]; then \
+	  echo "xprop passed the netlist without the reset of vox_valid"; exit 1; \
+	elif [ $$status -eq 1 ]; then \
+	  echo "xprop failed the netlist without the reset of vox_valid, but not on vox_valid"; exit 1; \
+	else \
+	  echo "xprop could not run on the netlist without the reset of vox_valid"; exit 1; \
 	fi

@@ -57,8 +57,8 @@ pass for the outline and abstract of both levels, utilization, the skew of
 each level and flat skew and insertion delay, flat timing at every corner
 and mode, the IR sum, the scan shift through all twenty chains of the final
 netlists and the four-state reset simulation; they miss on the two rule
-reports. The four-state reset simulation runs on the RTL, not on the final
-netlists.
+reports. The four-state reset simulation runs on the RTL and on the final
+netlists of both levels (`make xprop xprop-netlist`).
 
 The specification's skew split changed with the routed levels: 0.25 ns
 inside a partition and 0.35 ns at the top (0.35 and 0.25 before), still
