@@ -650,7 +650,11 @@ Estimates
      - The top was routed against the partition's abstract. The top's DRC
        and LVS treat the partitions and the SRAMs as black boxes, and the
        partition's own run passed both, so the merged layout has not been
-       checked as a whole.
+       checked as a whole. One sign-off run of the same top (the second
+       try of the release run) did check DRC over the partitions' layout,
+       the SRAMs still black boxes: its front, back, wells and five of six
+       extra decks gave no marker, and the sixth had not ended after two
+       hours.
      - slice-route-2, engine-route-9
    * - Antenna at the partition's inputs
      - Not checked, since the partition's abstract has no gate area.

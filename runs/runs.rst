@@ -216,6 +216,15 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 357,829
+   * - release-1.0
+     - both
+     - ``make signoff`` from a fresh clone of ``84ba5ae``, SIGNOFF PASS at both levels, ``make release`` PASS
+     - +0.704, +0.163 (sign-off)
+     - 0
+     - +0.071, +0.022 (sign-off)
+     - 0
+     - 0
+     - 403,122 and 357,830
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -345,3 +354,15 @@ tried the repair stage on engine-route-8. The records are in
 ``bp_engine_route/`` and the sign-off summary in ``bp_engine_signoff/`` come
 from engine-route-9, and ``bp_engine_route/own_checks.txt`` holds the own
 checks of engine-route-9 and slice-route-2.
+
+release-1.0
+-----------
+
+``make signoff`` from a fresh clone of commit ``84ba5ae`` with an empty
+build folder took 96 minutes and rebuilt slice-route-2 and engine-route-9
+to the same figures. Both levels give SIGNOFF PASS, in the ordinary run and
+with ``--release``. The own rule reports of both levels fail, so the make
+ends with an error. Two earlier tries from fresh clones found faults in the
+``signoff`` target. The record, the release summaries and the own checks'
+verdicts are in ``release/``.
+

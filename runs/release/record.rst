@@ -1,0 +1,118 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``84ba5ae``. Its ``make signoff`` ran from a fresh
+clone of that commit, with an empty build folder, on this machine from
+00:04:53 to 01:41:08 UTC on 25 December 2026, 96 minutes (5,775 s), with
+``make release`` run on its databases alongside the top's sign-off. The
+machine was shared with one other run for most of that time (see the last
+section). ``make signoff`` ended with exit status 2, because the own rule
+reports of both levels fail. Everything else in it passed.
+
+Every stage database of the top had the same size as engine-route-9's, and
+every sign-off figure below equals the one in the README, which comes from
+runs slice-route-2 and engine-route-9.
+
+.. list-table:: Stages of the release run
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Result
+   * - Partition from synthesis to GDS, abstract and timing views
+     - 00:32
+     - done
+   * - Top from synthesis to GDS, abstract and timing views, against the routed partition
+     - 00:52
+     - done
+   * - ``signoff run`` of ``bp_slice``
+     - 01:07
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run`` of ``bp_engine``
+     - 01:26
+     - SIGNOFF PASS, 30 checks
+   * - ``make views``
+     - 01:26
+     - done
+   * - Own checks
+     - 01:41
+     - pass, but the rule reports of both levels fail
+
+``lock`` was not applicable in these two runs, because the clone had no
+locked limits beside it. ``make release`` ran from a second checkout of the
+same commit that has them, on the same build folder, and there ``lock``
+passed at both levels.
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - bp_slice
+     - bp_engine
+   * - Setup WNS, slow (ns)
+     - +0.704
+     - +0.163
+   * - Hold WNS, fast (ns)
+     - +0.071
+     - +0.022
+   * - Cell area (um2)
+     - 403,122
+     - 357,830
+   * - Power, sustained workload (mW)
+     - 26.8
+     - 121.4
+   * - Skew slow / typical / fast (ns)
+     - 0.222 / 0.152 / 0.112
+     - 0.312 / 0.200 / 0.159
+   * - Flat skew and insertion delay, slow (ns)
+     - 
+     - 0.324, 4.649
+   * - Flat timing, worst setup and hold (ns)
+     - 
+     - +0.126 slow, +0.048 fast
+   * - IR drop VDD / VSS
+     - 0.104% / 0.149%
+     - 0.117% / 0.120%, flat 0.221% / 0.269%
+   * - Trunk nets at fault in the rule report
+     - 37 of 187
+     - 127 of 529
+
+The own checks' verdict lines are in ``own_checks.txt`` beside this file.
+
+Release bars
+------------
+
+``make release`` ran ``signoff run --release`` at both levels in 599 s:
+
+::
+
+  SIGNOFF PASS bp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+In the release mode the top's ``drc`` did not run the kit's extra rule
+decks, with the note "the kit's extra rules were not run: this is a release
+of over 10,000 cells". The top's ordinary sign-off run of the same
+database, above, ran them and passed. The summaries are ``bp_slice.txt`` and
+``bp_engine.txt``.
+
+Attempts before this run
+------------------------
+
+Two earlier runs of ``make signoff`` from fresh clones did not finish, and
+each led to a fix of the ``signoff`` target.
+
+* Commit ``70b3c58``. The flow's make file chose the partition's views when
+  it was read, before the partition's flow had run, so the top was built
+  against the placed partition's abstract and ideal-clock timing views, and
+  its detailed route stayed at 4 violations. The run was stopped. Since
+  ``e09c04d`` the top is made in a make of its own and stops when it would
+  use the placed partition.
+* Commit ``e09c04d``. The top's sign-off target ran the partition's make
+  once more, which merged the partition's GDS again with a new date stamp.
+  The top's finish stage then ran again and deleted the top's abstract, so
+  ``make views`` would have stopped after the sign-off runs. The top's
+  sign-off no longer found the partition's PASS on the same GDS, and ran DRC
+  over the partitions' layout as well (the SRAMs still black boxes). That DRC
+  took over two hours: the front, back, wells and five of the six extra
+  decks gave no marker, and the last extra deck was still running when this
+  record was written. Since ``84ba5ae`` the partition's make runs once.

@@ -24,12 +24,15 @@ between the partitions and the AXI slave in the south strip.
 
 ## Status
 
-Release 1.0 is made from this state of the scripts. Figures below come from
-runs slice-route-2 and engine-route-9 ([runs/runs.rst](runs/runs.rst)),
-built by the flow scripts of this commit, and measured by the sign-off runs
-and own checks named in each row. The `make signoff` run from a fresh clone
-that belongs to the release, with its time, is recorded in
-[runs/release/record.rst](runs/release/record.rst) once it has run.
+**Release 1.0 is commit `84ba5ae`.** `make signoff` ran from a fresh clone
+of that commit with an empty build folder in 96 minutes, rebuilt both
+levels to the figures below, and `make release` (`signoff run --release`)
+passed at both levels on its databases
+([runs/release/record.rst](runs/release/record.rst)). Figures below come
+from runs slice-route-2 and engine-route-9 ([runs/runs.rst](runs/runs.rst)),
+which the release run reproduced, and are measured by the sign-off runs and
+own checks named in each row. Commits after `84ba5ae` change only
+documents and run records.
 
 **Sign-off.** Both levels give **SIGNOFF PASS** in their whole `signoff
 run`: `bp_slice` at 29 checks (slice-route-2,
@@ -37,7 +40,9 @@ run`: `bp_slice` at 29 checks (slice-route-2,
 `bp_engine` at 30 checks (engine-route-9, run with `--record`,
 [runs/bp_engine_signoff/summary.txt](runs/bp_engine_signoff/summary.txt)),
 DRC, LVS, equivalence, crossings, gate-level bench, mutants, coverage,
-timing, electrical, IR and grid among them.
+timing, electrical, IR and grid among them. With `--release` they pass at
+30 and 31 checks ([runs/release/](runs/release/)); in that mode the top's
+DRC leaves out the kit's extra rule decks, which its ordinary run passes.
 
 **Not complete.** The design is signed off by the sign-off command, but the
 hand-off does not meet every target of the requirements. Open, each a row
