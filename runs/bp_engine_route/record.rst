@@ -1,13 +1,14 @@
-bp_engine, first routed layouts
-===============================
+bp_engine, routed layouts
+=========================
 
-The top was routed three times from synthesis to GDS with ``make -f
-flow/engine.mk engine-finish`` against the routed partition's abstract,
-timing views and GDS. A repair stage on the routed database was then tried
-three times. The excerpts beside this file come from ``make -f flow/engine.mk
-engine-route-report`` on the database of engine-route-3, with the flow's own
-extraction. Sign-off figures come from the sign-off command's extraction, at
-1.12 times the nominal capacitance for the slow corner.
+The top was routed from synthesis to GDS with ``make -f flow/engine.mk
+engine-finish`` against the routed partition's abstract, timing views and
+GDS, nine times in all, and the repair stage on the routed database was
+tried five times. The excerpts beside this file come from ``make -f
+flow/engine.mk engine-route-report`` on the database of engine-route-9, with
+the flow's own extraction. Sign-off figures come from the sign-off
+command's extraction, at 1.12 times the nominal capacitance for the slow
+corner.
 
 engine-route-1
 --------------

@@ -44,9 +44,10 @@ timing, electrical, IR and grid among them. With `--release` they pass at
 30 and 31 checks ([runs/release/](runs/release/)); in that mode the top's
 DRC leaves out the kit's extra rule decks, which its ordinary run passes.
 
-**Not complete.** The design is signed off by the sign-off command, but the
-hand-off does not meet every target of the requirements. Open, each a row
-of [signoff/pending](signoff/pending) with its cause and the attempts made:
+**Not signed off.** Both levels give SIGNOFF PASS, but the design is not
+signed off, because two of the project's own scripts still fail. Open, each
+a row of [signoff/pending](signoff/pending) with its cause and the attempts
+made:
 
 - The rule reports count trunk nets with a Metal2 or Metal3 segment over the
   5 um pin-access allowance: 37 of 187 in the partition and 127 of 529 at
@@ -69,6 +70,10 @@ The specification's skew split changed with the routed levels: 0.25 ns
 inside a partition and 0.35 ns at the top (0.35 and 0.25 before), still
 0.6 ns flat; the reason is in the specification's Budgets table and in
 [runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst).
+
+CI passed from a clean clone of commit `1bdf22c`, which carries the release's
+scripts, with an empty home folder in 1,192 s (19.9 minutes, against the
+20-minute aim) with no other run on the machine; commit `dad2b77` took 981 s.
 
 RTL freeze is declared at commit `d4df49f`, the RTL that both levels were
 built from.
