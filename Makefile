@@ -12,11 +12,12 @@ SLICE_PLACED = $(SLICE_RESULTS)/3_place.odb
 SLICE_CI_PLACED = $(SLICE_WORK)/results/ihp-sg13g2/bp_slice/ci/3_3_place_gp.odb
 ENGINE_SYNTH = $(ENGINE_RESULTS)/1_2_yosys.v
 
-.PHONY: help ci bench model-test cases-check ci-signoff ci-mutants ci-early ci-flow ci-own place signoff-early views signoff release
+.PHONY: help ci ci-parts ci-function ci-layout bench model-test cases-check ci-signoff ci-mutants ci-mutants-slice
+.PHONY: ci-mutants-engine ci-slice-place ci-engine-synth ci-early ci-flow ci-own place signoff-early views signoff release
 
 help:
 	@echo "make ci            what CI runs: model, bench, sign-off function checks, flow through global placement, early checks"
-	@echo "make bench         the testbench runs, at TILE 32 and 28"
+	@echo "make bench         the testbench runs, at TILE 24 and 28"
 	@echo "make place         both levels through detailed placement, with reports and pictures"
 	@echo "make signoff-early signoff --early on the placed partition and the synthesized top"
 	@echo "make views         hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
@@ -40,12 +41,24 @@ ci-signoff:
 	$(SIGNOFF) run signoff/bp_slice.toml --only lock,design,bench,coverage --out build/signoff-ci/bp_slice
 	$(SIGNOFF) run signoff/bp_engine.toml --only lock,design,bench,coverage --out build/signoff-ci/bp_engine
 
-ci-mutants:
+ci-mutants: ci-mutants-slice ci-mutants-engine
+
+ci-mutants-slice:
 	$(SIGNOFF) run signoff/bp_slice.toml --only mutants --out build/signoff-ci/bp_slice_mutants
+
+ci-mutants-engine:
 	$(SIGNOFF) run signoff/bp_engine.toml --only mutants --out build/signoff-ci/bp_engine_mutants
 
+# the partition's two placements, each in a make of its own with one job. the flow's make writes some files
+# as side effects of other steps and stops on them when it runs jobs in parallel.
+ci-slice-place:
+	$(MAKE) --jobs=1 slice-ci-place
+
+ci-engine-synth:
+	$(MAKE) --jobs=1 engine-synth
+
 # flow through global placement of the partition, and the floorplan checks on that placement
-ci-flow: slice-ci-place
+ci-flow: ci-slice-place
 	$(SLICE_CI) run CHECK_ODB=$(SLICE_CI_PLACED) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan
 	@if $(SLICE_CI) run CHECK_ODB=$(SLICE_CI_PLACED) DESIGN_CONFIG=$(CURDIR)/tests/cases/bp_slice_mirrored_sram.mk \
@@ -56,12 +69,12 @@ ci-flow: slice-ci-place
 	fi
 
 # constraints and taps before routing
-ci-early: slice-ci-place engine-synth
+ci-early: ci-slice-place ci-engine-synth
 	$(SIGNOFF) run signoff/bp_slice.toml --early $(SLICE_CI_PLACED) --out build/signoff-ci/bp_slice_early
 	$(SIGNOFF) run signoff/bp_engine.toml --early $(ENGINE_SYNTH) --out build/signoff-ci/bp_engine_early
 
 # own checks: four-state reset, scan shift of the partition placed by CI, each with its bad input
-ci-own: slice-ci-place
+ci-own: ci-slice-place
 	$(MAKE) xprop xprop-bad
 	$(MAKE) scan-shift-slice scan-shift-bad SCAN_SLICE_ODB=$(SLICE_CI_PLACED) SCAN_SLICE_NETLIST=$(OWN_WORK)/netlist/bp_slice_ci.v
 
@@ -69,7 +82,18 @@ $(OWN_WORK)/netlist/bp_slice_ci.v: $(SLICE_CI_PLACED)
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
 
-ci: model-test cases-check bench ci-signoff ci-mutants ci-flow ci-early ci-own
+# two lanes side by side, within 15 threads: the function lane up to 7 (two bench builds of three jobs,
+# then one sign-off run at a time), the layout lane up to 8 (both placements at the flow's 4 threads, then
+# the early checks). sign-off picks its own number of mutant proofs, up to 17 at once at the top, so the
+# top's mutants run last and alone.
+ci:
+	$(MAKE) --jobs=5 --output-sync=target --no-print-directory ci-parts
+
+ci-parts: ci-function ci-layout .WAIT ci-mutants-engine
+
+ci-function: model-test cases-check .WAIT bench .WAIT ci-signoff .WAIT ci-mutants-slice
+
+ci-layout: ci-flow ci-own ci-engine-synth .WAIT ci-early
 
 place: slice-place slice-report slice-image engine-place engine-report
 

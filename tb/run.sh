@@ -10,10 +10,17 @@ models="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavio
 mkdir -p $out/logs
 
 # the kit's SRAM model has a width warning of its own
-verilator --binary --timing -DFUNCTIONAL -Wno-fatal --build-jobs 8 --top-module bp_engine_tb -Mdir $out/obj \
-  $rtl $models tb/bp_engine_tb.sv > $out/logs/build.log 2>&1 || { tail -20 $out/logs/build.log; exit 1; }
-verilator --binary --timing -DFUNCTIONAL -DBP_TILE=28 -Wno-fatal --build-jobs 8 --top-module bp_engine_tb -Mdir $out/obj_tile28 \
-  $rtl $models tb/bp_engine_tb.sv > $out/logs/build_tile28.log 2>&1 || { tail -20 $out/logs/build_tile28.log; exit 1; }
+# both models build at once with three compile jobs each, since one large file of the bench takes most of either build
+verilator --binary --timing -DFUNCTIONAL -Wno-fatal --build-jobs 3 --top-module bp_engine_tb -Mdir $out/obj \
+  $rtl $models tb/bp_engine_tb.sv > $out/logs/build.log 2>&1 &
+build=$!
+verilator --binary --timing -DFUNCTIONAL -DBP_TILE=28 -Wno-fatal --build-jobs 3 --top-module bp_engine_tb -Mdir $out/obj_tile28 \
+  $rtl $models tb/bp_engine_tb.sv > $out/logs/build_tile28.log 2>&1 &
+build_tile28=$!
+built=yes
+wait $build || { tail -20 $out/logs/build.log; built=no; }
+wait $build_tile28 || { tail -20 $out/logs/build_tile28.log; built=no; }
+[ $built = yes ] || exit 1
 
 summary=$out/logs/summary.txt
 : > $summary
