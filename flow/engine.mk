@@ -110,7 +110,8 @@ ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_FLOW)/,clock_trunk.tcl clock_balance.tc
 ENGINE_GRT_INPUTS = $(ENGINE_FLOW)/pre_route.tcl $(ENGINE_FLOW)/post_route.tcl $(ENGINE_FLOW)/antenna_cells.tcl \
   $(ENGINE_FLOW)/clock_balance.tcl
 ENGINE_ROUTE_INPUTS = $(ENGINE_CONFIG) $(ENGINE_FLOW)/pre_detail_route.tcl $(ENGINE_FLOW)/post_detail_route.tcl
-ENGINE_FINISH_INPUTS = $(ENGINE_CONFIG) $(filter %.gds,$(SLICE_VIEW_FILES))
+ENGINE_FINISH_INPUTS = $(ENGINE_CONFIG) $(filter %.gds,$(SLICE_VIEW_FILES)) $(ENGINE_FLOW)/eco.tcl $(RULES_DIR)/eco_repair.tcl \
+  $(RULES_DIR)/eco_extract.tcl $(ENGINE_FLOW)/pre_route.tcl
 
 define digest
 $(ENGINE_STAMPS)/$(1).sha1: FORCE $(2)
@@ -126,7 +127,7 @@ $(eval $(call digest,grt,$(ENGINE_GRT_INPUTS)))
 $(eval $(call digest,route,$(ENGINE_ROUTE_INPUTS)))
 $(eval $(call digest,finish,$(ENGINE_FINISH_INPUTS)))
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-finish engine-eco
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-finish
 .PHONY: engine-report engine-route-report engine-signoff engine-clean
 
 # stages, each restarted on its own from the database of the stage before
@@ -160,6 +161,7 @@ $(ENGINE_STAMPS)/route: $(ENGINE_STAMPS)/grt $(ENGINE_STAMPS)/route.sha1
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# repair on the extracted routes in the density fill step (eco.tcl), then the final report and GDS
 $(ENGINE_STAMPS)/finish: $(ENGINE_STAMPS)/route $(ENGINE_STAMPS)/finish.sha1
 	rm -f $(ENGINE_RESULTS)/bp_engine.lef
 	$(ENGINE_ORFS) clean_finish
@@ -168,29 +170,6 @@ $(ENGINE_STAMPS)/finish: $(ENGINE_STAMPS)/route $(ENGINE_STAMPS)/finish.sha1
 	touch $@
 
 ENGINE_FINAL_RESULTS := $(ENGINE_RESULTS)
-
-# the routed top repaired on its own extraction, under a flow variant of its own, then its final report and GDS.
-# not yet part of the sign-off path: the stage completes, but its hold buffers on the row_data inputs and its
-# clock buffer at a partition's clock pin leave setup and hold misses on engine-route-3 (runs/bp_engine_route)
-ENGINE_ECO_RESULTS := $(ENGINE_WORK)/results/ihp-sg13g2/bp_engine/eco
-ENGINE_ECO_INPUTS = $(ENGINE_FLOW)/eco.tcl $(ENGINE_FLOW)/pre_route.tcl $(RULES_DIR)/eco_repair.tcl $(ENGINE_CONFIG)
-$(eval $(call digest,eco,$(ENGINE_ECO_INPUTS)))
-
-$(ENGINE_STAMPS)/eco: $(ENGINE_STAMPS)/finish $(ENGINE_STAMPS)/eco.sha1
-	rm -rf $(ENGINE_ECO_RESULTS) $(ENGINE_WORK)/logs/ihp-sg13g2/bp_engine/eco $(ENGINE_WORK)/reports/ihp-sg13g2/bp_engine/eco
-	mkdir -p $(ENGINE_ECO_RESULTS)
-	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_0_routed.odb
-	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/6_0_routed.sdc
-	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_ECO_RESULTS)/6_0_routed.spef
-	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_ECO_RESULTS)/
-	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ENGINE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -s $(ENGINE_ECO_RESULTS)/6_1_fill.odb
-	cp $(ENGINE_ECO_RESULTS)/6_1_fill.sdc $(ENGINE_ECO_RESULTS)/6_final.sdc
-	$(ENGINE_ORFS) FLOW_VARIANT=eco do-6_report
-	$(ENGINE_ORFS) FLOW_VARIANT=eco do-gds
-	touch $@
-
-engine-eco: $(ENGINE_STAMPS)/eco
 
 engine-synth: $(ENGINE_STAMPS)/synth
 engine-floorplan: $(ENGINE_STAMPS)/floorplan

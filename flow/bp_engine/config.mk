@@ -100,3 +100,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# repair on the extracted routes, as the last stage. the density fill step's session erases FILL_CELLS.
+export POST_DENSITY_FILL_TCL = $(ENGINE_DIR)/eco.tcl
+export ECO_FILL_CELLS = $(FILL_CELLS)

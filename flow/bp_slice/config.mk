@@ -103,5 +103,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(SLICE_DIR)/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# repair on the extracted routes, as the last stage. the density fill step's session erases FILL_CELLS.
+export POST_DENSITY_FILL_TCL = $(SLICE_DIR)/eco.tcl
+export ECO_FILL_CELLS = $(FILL_CELLS)
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(SLICE_DIR)/pre_final.tcl

@@ -1,21 +1,38 @@
-# repair of a routed level against its own extraction, sourced by the level's eco.tcl after its settings:
-# ::eco_pre_route (the level's routing hook) and ::eco_case_ports (ports held by case analysis in the flow's
-# constraints that sign-off still judges electrically)
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+# repair of a routed level against its own extraction, the last stage before the final report. it runs in the
+# density fill step's session, which has loaded 5_route.odb and copied it to 6_1_fill.odb, and it writes
+# 6_1_fill.odb again. the level's hook sets ::eco_pre_route (the level's routing hook), ::eco_case_ports (ports
+# held by case analysis in the flow's constraints that sign-off still judges electrically) and ::eco_fill_cells.
 set block [ord::get_db_block]
-
 source $::eco_pre_route
 
-# extracted parasitics at every corner
+# extraction of the routed level, in a session of its own. the extractor reorders the wires that it reads, and
+# the detailed router then read wires to macro and port pins as non-orthogonal segments (DRT-1010)
+set ::env(ECO_EXTRACT_ODB) $::env(RESULTS_DIR)/5_route.odb
+set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/6_0_eco.spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(RULES_DIR)/eco_extract.tcl \
+  > $::env(LOG_DIR)/6_0_eco_extract.log 2>@1
+
+# the extraction goes over an estimate from placement, so that the resizer estimates the nets that it makes or
+# changes. without it the resizer saw them as bare pins and left a sg13g2_buf_1 driving 0.35 pF.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
 }
 set_propagated_clock [all_clocks]
-report_tns
-report_wns
-report_worst_slack -min
-utl::report "slew violators [sta::max_slew_violation_count], capacitance violators [sta::max_capacitance_violation_count]"
+
+proc eco_report { when } {
+  foreach port $::eco_case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  foreach port $::eco_case_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+  utl::report "$when: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns,\
+    slew violators $slew, capacitance violators $capacitance"
+}
+eco_report "before the repair"
 
 # masters before the repair, to tell new and resized cells
 set masters {}
@@ -57,57 +74,21 @@ proc eco_free_point { x y } {
 remove_fillers
 global_route -start_incremental
 
-# clock pins whose edge arrives slower than 0.2 ns at the slow corner, about the typical corner's 150 ps limit,
-# get a buffer of their own beside them, fed from the same net
-set added 0
-foreach net [sta::find_all_clk_nets] {
-  set slow {}
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    # a partition's or a macro's clock pin keeps its latency: a buffer of its own there cost hold in engine-eco-4
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      continue
-    }
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if { [get_property $pin slew_max] > 0.2 } {
-      lappend slow $iterm
-    }
+# slew and capacitance against the Liberty limits, with 12% margin for the sign-off corner's extraction at
+# maximum RC. the case analysis of the test ports is lifted, as sign-off judges their nets in every mode.
+proc eco_repair_design { } {
+  foreach port $::eco_case_ports {
+    unset_case_analysis [get_ports $port]
   }
-  if { ![llength $slow] } {
-    continue
+  repair_design -slew_margin 12 -cap_margin 12 -verbose
+  foreach port $::eco_case_ports {
+    set_case_analysis 0 [get_ports $port]
   }
-  set xs [lmap iterm $slow { lindex [[$iterm getInst] getLocation] 0 }]
-  set ys [lmap iterm $slow { lindex [[$iterm getInst] getLocation] 1 }]
-  set location [eco_free_point [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
-    [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
-  set pins [lmap iterm $slow { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-    -buffer_name clk_eco -net_name clk_eco_net]
-  set output [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
-  $output setSigType CLOCK
-  incr added
 }
-utl::report "clock buffers added for slew: $added"
+eco_repair_design
 
-# slew and capacitance on the extraction, with the sign-off corner's 12% more capacitance as margin. the
-# extraction goes over an estimate from placement, so that the resizer estimates the nets that it makes or
-# changes. without it the resizer saw them as bare pins and left a sg13g2_buf_1 driving 0.35 pF, and with the
-# estimate read before the clock buffers, insert_buffer stopped with EST-0104.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
-}
-foreach port $::eco_case_ports {
-  unset_case_analysis [get_ports $port]
-}
-set_max_capacitance 0.25 [current_design]
-set_max_transition 2.0 [current_design]
-repair_design -verbose
-
-# a driver still over the tighter limits gets a buffer halfway to its loads, as the resizer's own buffering
-# left some long wires whole
+# a driver still over its limit gets a buffer halfway to its loads, as the resizer's own buffering left some
+# long wires whole
 proc eco_midway { pin_name } {
   set block [ord::get_db_block]
   set pin [sta::find_pin $pin_name]
@@ -135,6 +116,9 @@ proc eco_midway { pin_name } {
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
     -buffer_name eco_midway -net_name eco_midway_net
   return 1
+}
+foreach port $::eco_case_ports {
+  unset_case_analysis [get_ports $port]
 }
 set drivers {}
 foreach check {-max_capacitance -max_slew} {
@@ -164,26 +148,31 @@ foreach check {-max_capacitance -max_slew} {
     }
   }
 }
+foreach port $::eco_case_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 set buffered 0
 foreach name $drivers {
   incr buffered [eco_midway $name]
 }
 utl::report "drivers buffered halfway: $buffered of [llength $drivers]"
-foreach port $::eco_case_ports {
-  set_case_analysis 0 [get_ports $port]
-}
 
-# hold on the extraction. a hold cell goes in at the driver and can take a long wire with it, so slew and
-# capacitance are repaired once more after it (a hold cell at a row_data port drove 0.20 pF with a 1.28 ns
-# slew in engine-eco-4)
-repair_timing -setup_margin 0 -hold_margin 0.05 -verbose
-foreach port $::eco_case_ports {
-  unset_case_analysis [get_ports $port]
+# setup, then hold with the margin that the levels keep at sign-off. a hold cell goes in at the driver and can
+# take a long wire with it, so slew and capacitance are repaired once more after it (a hold cell at a row_data
+# port drove 0.20 pF with a 1.28 ns slew in engine-eco-4)
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+eco_repair_design
+
+# new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    lappend changed $name
+  }
 }
-repair_design -verbose
-foreach port $::eco_case_ports {
-  set_case_analysis 0 [get_ports $port]
-}
+utl::report "cells added or resized by the repair: [llength $changed]"
 
 # legalize the new and resized cells, and keep every other cell where it was routed
 set locked {}
@@ -195,7 +184,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+if { [llength $changed] } {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -203,34 +194,49 @@ check_placement -verbose
 
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+
 # the detailed router takes the clock layer range for the clock nets' pin access too, and left 78 of them open
 # on Metal1, so it runs with the signal range. the global router keeps the trunk's range, so that the antenna
 # repair's reroutes leave the trunk on its layers.
 proc eco_detailed_route { } {
   set range $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal $range -clock $range
-  set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  detailed_route {*}$arguments
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
   set_routing_layers -signal $range -clock [lindex $::trunk_ndr_layers 0]-[lindex $::trunk_ndr_layers end]
 }
-eco_detailed_route
+
+# the trunk nets are routed again with the changed ones. the detailed router reads the per-path rule changes
+# of a routed net with a non-default rule back wrongly and writes it back in pieces (39 trunk nets open at
+# sign-off's LVS in the first run of this stage)
 set rounds 0
-while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
+if { [llength $changed] } {
+  set trunk 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule ne "NULL" && [$rule getName] eq $::trunk_ndr_name && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr trunk
+    }
+  }
+  utl::report "trunk nets routed again: $trunk"
   eco_detailed_route
-  incr rounds
+  while { [check_antennas] && $rounds < 3 } {
+    repair_antennas
+    eco_detailed_route
+    incr rounds
+  }
+  set violations [detailed_route_num_drvs]
+} else {
+  utl::report "nothing to route again"
+  set violations 0
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
 
-filler_placement $::env(FILL_CELLS)
+filler_placement $::eco_fill_cells
 global_connect
 check_placement -verbose
 
 # routed and clean, or no database
-set violations [detailed_route_num_drvs]
 utl::report "router violations: $violations, antenna repair rounds: $rounds"
 if { $antennas } {
   utl::warn FLW 987 "antenna violations left after $rounds rounds of repair, see 6_0_eco_antennas.log"
@@ -242,7 +248,4 @@ if { ![design_is_routed -verbose] } {
   utl::error FLW 986 "the repaired level has unrouted nets"
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# the routed constraints unchanged, as the session's own hold the repair limits
-file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
