@@ -20,19 +20,25 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-proc eco_report { when } {
-  foreach port $::eco_case_ports {
-    unset_case_analysis [get_ports $port]
-  }
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  foreach port $::eco_case_ports {
-    set_case_analysis 0 [get_ports $port]
-  }
-  utl::report "$when: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns,\
-    slew violators $slew, capacitance violators $capacitance"
+# the level goes on unchanged unless its extraction misses a sign-off limit. every repair reroutes the trunk
+# nets (see below), which moves clock arrivals by tens of picoseconds: on engine-route-10, 4 cells added or
+# resized at the margins below took the top's hold at sign-off from +0.022 ns to -0.015 ns.
+foreach port $::eco_case_ports {
+  unset_case_analysis [get_ports $port]
 }
-eco_report "before the repair"
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+foreach port $::eco_case_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+utl::report "before the repair: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
+  slew violators $slew, capacitance violators $capacitance"
+if { $setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 } {
+  utl::report "no sign-off limit missed on the extraction, so the routed level goes on unchanged"
+  return
+}
 
 # masters before the repair, to tell new and resized cells
 set masters {}
