@@ -667,9 +667,11 @@ Open items
 ----------
 
 The whole sign-off run of each level ends SIGNOFF PASS: the top's of
-engine-route-9 and the partition's of slice-route-2. What the requirements
-ask beyond the sign-off command and is not met is a row of the project's
-pending list.
+engine-route-9 and the partition's of slice-route-2, and again those of
+engine-route-11 and slice-route-4, which are the same layouts after the
+repair stage that ends each level's flow (it found nothing to repair).
+What the requirements ask beyond the sign-off command and is not met is a
+row of the project's pending list.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -683,9 +685,5 @@ pending list.
        the partition (slice-route-2) have Metal2 or Metal3 segments beyond
        the 5 um pin-access allowance
      - None. No block wire is on a reserved track.
-   * - Repair stage
-     - The repair stage on the routed database is not the last stage of
-       ``make signoff``; both levels close without it
-     - None.
 
 What is missing from the hand-off is listed under Hand-off views.

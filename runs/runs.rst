@@ -225,6 +225,51 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 403,122 and 357,830
+   * - slice-trunk-1 to slice-trunk-6
+     - bp_slice
+     - detailed route trials of the trunk nets on Metal4 and Metal5 alone
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 to 154, or DRT-0206
+     - not changed
+   * - slice-route-3
+     - bp_slice
+     - routed again, repair stage at its margins (3 buffers), whole sign-off run (SIGNOFF PASS)
+     - +0.704 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 403,143, 50.05% utilization
+   * - engine-route-10
+     - bp_engine
+     - built on slice-route-3, repair stage at its margins (4 cells), sign-off stopped on a hold miss
+     - not read
+     - not read
+     - -0.015 (sign-off)
+     - 0
+     - 0
+     - not read
+   * - slice-route-4
+     - bp_slice
+     - slice-route-3's routes with the repair stage in its final form (nothing to repair), whole sign-off run (SIGNOFF PASS)
+     - +0.704 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 0
+     - 0
+     - 403,122, 50.05% utilization
+   * - engine-route-11
+     - bp_engine
+     - built on slice-route-4, repair stage in its final form (nothing to repair), whole sign-off run (SIGNOFF PASS)
+     - +0.163 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - 0
+     - 357,829
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -365,4 +410,20 @@ with ``--release``. The own rule reports of both levels fail, so the make
 ends with an error. Two earlier tries from fresh clones found faults in the
 ``signoff`` target. The record, the release summaries and the own checks'
 verdicts are in ``release/``.
+
+Repair stage: slice-route-3 to engine-route-11
+----------------------------------------------
+
+The repair stage on the extracted routes became the last stage of each
+level's flow. slice-route-3 ran it at its margins (3 buffers) and signed
+off; engine-route-10, built on it, lost 0.037 ns of hold to the trunk nets
+that the stage routes again and failed sign-off's hold by 0.015 ns. The
+stage now repairs only a missed sign-off limit. slice-route-4 and
+engine-route-11 ran it in that form; it found nothing to repair, every
+stage database equals slice-route-2's and engine-route-9's, and both levels
+give SIGNOFF PASS. The slice-trunk trials tried to keep the trunk nets on
+Metal4 and Metal5 in the detailed router and did not succeed. The records
+are in ``bp_slice_route/record.rst`` and ``bp_engine_route/record.rst``;
+the excerpts, pictures, sign-off summaries and own checks in ``runs/`` now
+come from slice-route-4 and engine-route-11.
 

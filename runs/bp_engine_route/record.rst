@@ -464,3 +464,62 @@ registers arrive 4.245 to 4.314 ns and the others 4.307 to 4.559 ns from
 the clock pin (flow's extraction). The specification's split of the 0.6 ns
 is now 0.25 ns inside a partition and 0.35 ns at the top, which both routed
 levels meet (the partition at 0.222 ns).
+
+engine-route-10
+---------------
+
+engine-route-9's scripts against slice-route-3, with the repair stage as
+the top's last stage before the final report (the density fill step,
+``flow/bp_engine/eco.tcl``), in the form that slice-route-3 ran. It replaces
+the separate ``eco`` flow variant of engine-eco-1 to engine-eco-5. On its own
+extraction the top needed no setup, slew or capacitance repair; the resizer
+added 2 buffers for two fanout and one capacitance miss at the stage's 12%
+margin, and hold repair at its 0.05 ns margin found 9 endpoints below it and
+inserted nothing. The router then cleared the changed nets and the 529 trunk
+nets, which the stage routes again whenever it routes, and one round of
+antenna repair (3 diodes):
+
+::
+
+  before the repair: setup 0.302 ns, hold 0.004 ns, slew violators 0, capacitance violators 0
+  [INFO RSZ-0038] Inserted 2 buffers in 3 nets.
+  [INFO RSZ-0046] Found 9 endpoints with hold violations.
+  cells added or resized by the repair: 4
+  trunk nets routed again: 529
+  [INFO DRT-0199]   Number of violations = 1630.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO GRT-0015] Inserted 3 diodes.
+  router violations: 0, antenna repair rounds: 1
+
+The stage took 389 s at eight threads. The whole sign-off run was stopped
+after its first 28 checks, because ``slack`` had failed:
+
+::
+
+  FAIL  slack        40 of 42 items passed, 83 s
+        fail hold/func/fast_1p32V_m40C: -0.01454 ns (at least 0), row_data[23] to u_row_skid/in_data[23]$_DFF_P_/D
+
+The new trunk wires moved the row skid buffer's clock arrival, and the
+stage's hold repair had run before them. engine-route-9, the same top
+without the stage, holds that path at +0.022 ns. The stage now leaves a
+level unchanged unless its own extraction misses a sign-off limit (setup or
+hold below 0, a slew or capacitance over the Liberty limit), and repairs
+at its margins only then.
+
+engine-route-11
+---------------
+
+engine-route-9's scripts against slice-route-4, with the repair stage in its
+final form. On its own extraction the top misses no sign-off limit, so the
+stage passed it on unchanged in 18 s:
+
+::
+
+  before the repair: setup 0.392 ns, hold 0.033 ns, slew violators 0, capacitance violators 0
+  no sign-off limit missed on the extraction, so the routed level goes on unchanged
+
+Every stage database has engine-route-9's digest (``runtime.txt``), and the
+whole sign-off run gives SIGNOFF PASS at 31 checks, ``record`` among them,
+with engine-route-9's figures: setup +0.163 ns, hold +0.022 ns, 357,829 um2,
+121.4 mW, IR drop 0.120%. The excerpts, pictures and own checks in this
+folder come from engine-route-11 and slice-route-4.

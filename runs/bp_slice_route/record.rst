@@ -279,3 +279,140 @@ output and the root buffer beside it, where the router takes a direct
 Metal3 wire rather than climbing to Metal4 and back. Neither the supply
 straps nor competition from other nets causes them, and the rule report's
 count stays open.
+
+slice-route-3
+-------------
+
+slice-route-2's placement, tree and global route, routed in detail again,
+with the repair stage as the last stage before the final report. The stage
+runs in the density fill step (``flow/bp_slice/eco.tcl`` and
+``flow/scripts/eco_repair.tcl``). It extracts the routed partition in a
+session of its own, repairs slew and capacitance at 12% margin to the
+Liberty limits, setup at no margin and hold at 0.05 ns, legalizes the new
+and resized cells with every other cell held in place, and routes the
+changed nets and the trunk nets again before the fill cells go back.
+
+On its own extraction the partition needed no setup, hold, slew or
+capacitance repair. The resizer found two fanout violations and buffered
+them, and the router cleared the five changed nets and the 187 trunk nets
+in four iterations:
+
+::
+
+  before the repair: setup 0.376 ns, hold 0.077 ns, slew violators 0, capacitance violators 0
+  [INFO RSZ-0035] Found 2 fanout violations.
+  [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0033] No hold violations found.
+  trunk nets routed again: 187
+  [INFO DRT-0199]   Number of violations = 352.
+  [INFO DRT-0199]   Number of violations = 0.
+  router violations: 0, antenna repair rounds: 0
+
+The stage took 249 s at four threads. Two faults were found and fixed on
+the way, each in a run of the stage that was stopped:
+
+* With the extraction in the stage's own session, the detailed router then
+  read wires to macro and port pins as non-orthogonal segments
+  (``[ERROR DRT-1010] Unsupported non-orthogonal wire``), because the
+  extractor reorders the wires that it reads. The extraction now runs in a
+  session of its own (``flow/scripts/eco_extract.tcl``).
+* The detailed router reads the wire of a routed net with a non-default
+  rule back wrongly and writes it in pieces. The first complete run of the
+  stage left 39 trunk nets open at sign-off's LVS (``clknet_4_14_0_clk_regs
+  is in 3 pieces``); the wire of ``clknet_0_clk_regs`` fell from 7 segments
+  and 104.4 um to 2 segments and 76.0 um. The stage now removes the trunk
+  nets' wires and routes them again whenever it routes at all.
+
+.. list-table:: slice-route-2 against slice-route-3, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-2
+     - slice-route-3
+   * - Setup slack, slow (ns)
+     - +0.704
+     - +0.704
+   * - Hold slack, fast (ns)
+     - +0.071
+     - +0.070
+   * - Cell area (um2), utilization
+     - 403,122, 50.05%
+     - 403,143, 50.05%
+   * - Placed cells
+     - 25,067
+     - 25,070
+   * - Skew, slow (ns)
+     - 0.222
+     - 0.221
+   * - Static IR drop (%)
+     - 0.149
+     - 0.149
+   * - Power, sustained workload (mW)
+     - 26.8
+     - 26.8
+   * - Trunk nets off their layers, by the rule report's criterion
+     - 37 of 187 (rule report)
+     - 62 of 187 (counted by the trunk trial script, rule report not run)
+   * - Sign-off
+     - SIGNOFF PASS (29 checks)
+     - SIGNOFF PASS (30 checks, ``record`` compared with slice-route-2)
+
+Clock trunk on its layers, fourth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router prices a wire outside its guides at only twice its
+length, so with every layer open it joins trunk cells 5 to 20 um apart by a
+direct Metal2 or Metal3 wire, whatever the trunk's guides say. These
+scripted trials on slice-route-2's and slice-route-3's databases, run
+outside the flow, tried to keep the router off those layers for the trunk
+nets. None is in the flow.
+
+.. list-table:: Trunk trials slice-trunk-1 to slice-trunk-6, in this order
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - Trunk nets alone (every other net's guides removed), Metal4 and
+       Metal5 as the only routing layers, on the global route
+     - 0 of 187 off their layers, no router violation, 73 s
+   * - The same, then every net in the same session with every layer open
+     - Stopped: 29,000 violations at 30% of the first iteration after 14
+       minutes. The router keeps the layer range of its first run in a
+       session, so the second run was still confined to Metal4 and Metal5.
+   * - The same, with the second run in a session of its own
+     - 0 violations in 518 s, but 39 of 187 trunk nets off their layers
+       again (up to 41.8 um), since the repair iterations rip up trunk nets
+       and route them with every layer open
+   * - The nets off their layers (62 after slice-route-3's stage had routed every trunk net again) routed again on
+       Metal4 and Metal5 alone, in a session of its own, in the three
+       iterations that keep every other wire in place
+     - 0 off their layers, 56 violations left
+   * - The same with a fourth iteration
+     - The router broke its own connectivity on 6 trunk nets
+       (``[ERROR DRT-0206] checkConnectivity error``)
+   * - An open pass on the result of the three iterations, in a session of
+       its own
+     - The router read the restricted wires back with 154 violations and
+       stopped with DRT-0206
+
+The count therefore stays open. A fix needs either a wire of the router's
+own that it can read back, or trunk wires drawn by script and held as
+fixed shapes while the rest is routed.
+
+slice-route-4
+-------------
+
+The repair stage in its final form, which leaves a level unchanged unless
+its own extraction misses a sign-off limit (engine-route-10 in
+``bp_engine_route/record.rst`` gives the reason). The partition misses none:
+
+::
+
+  before the repair: setup 0.376 ns, hold 0.077 ns, slew violators 0, capacitance violators 0
+  no sign-off limit missed on the extraction, so the routed level goes on unchanged
+
+Its whole sign-off run gives SIGNOFF PASS at 30 checks with slice-route-2's
+figures (setup +0.704 ns, hold +0.071 ns, 403,122 um2 and 25,067 cells,
+26.8 mW, IR drop 0.149%, skew 0.222 ns), since its routes are slice-route-2's.
+The excerpts and the picture beside this file come from slice-route-4.

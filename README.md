@@ -14,7 +14,7 @@ valid/ready stream. This release uses a tile edge of 24 voxels.
 
 <img src="runs/bp_engine_route/layout_gds.png" width="640" alt="bp_engine from its GDS">
 
-The whole engine drawn from its GDS (run engine-route-9, `make -f
+The whole engine drawn from its GDS (run engine-route-11, `make -f
 flow/engine.mk engine-route-report`, Activ, GatPoly and Metal1 to Metal5):
 the four `bp_slice` partitions with their own layout, each with its two tile
 SRAMs along the die's outer edge and its logic and wiring below them, the
@@ -28,34 +28,47 @@ between the partitions and the AXI slave in the south strip.
 of that commit with an empty build folder in 96 minutes, rebuilt both
 levels to the figures below, and `make release` (`signoff run --release`)
 passed at both levels on its databases
-([runs/release/record.rst](runs/release/record.rst)). Figures below come
-from runs slice-route-2 and engine-route-9 ([runs/runs.rst](runs/runs.rst)),
-which the release run reproduced, and are measured by the sign-off runs and
-own checks named in each row. Commits after `84ba5ae` change only
-documents and run records.
+([runs/release/record.rst](runs/release/record.rst)).
+
+**Repair stage.** Since commit `483ac9f` each level's flow ends in a repair
+stage on its own extraction (the density fill step of the flow, so part of
+`make signoff`), which repairs slew, capacitance, setup and hold when the
+extraction misses a sign-off limit, routes the changed nets again, repairs
+antennas and checks the result. Runs slice-route-4 and engine-route-11
+built both levels with it from the routed stages in this machine's build
+folder (not from a fresh clone): the stage found no limit missed on either
+level and passed both layouts on unchanged, so every stage database equals
+those of slice-route-2 and engine-route-9, the runs of release 1.0. The
+figures below come from slice-route-4 and engine-route-11, on commit
+`483ac9f`, and are measured by the sign-off runs and own checks named in
+each row ([runs/runs.rst](runs/runs.rst)). A form of the stage that
+repaired at margins cost the top its hold (engine-route-10,
+[runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst)).
 
 **Sign-off.** Both levels give **SIGNOFF PASS** in their whole `signoff
-run`: `bp_slice` at 29 checks (slice-route-2,
+run`: `bp_slice` at 30 checks (slice-route-4,
 [runs/bp_slice_signoff/summary.txt](runs/bp_slice_signoff/summary.txt)) and
-`bp_engine` at 30 checks (engine-route-9, run with `--record`,
+`bp_engine` at 31 checks (engine-route-11,
 [runs/bp_engine_signoff/summary.txt](runs/bp_engine_signoff/summary.txt)),
 DRC, LVS, equivalence, crossings, gate-level bench, mutants, coverage,
-timing, electrical, IR and grid among them. With `--release` they pass at
-30 and 31 checks ([runs/release/](runs/release/)); in that mode the top's
-DRC leaves out the kit's extra rule decks, which its ordinary run passes.
+timing, electrical, IR, grid and the comparison with the recorded figures
+among them. With `--release` release 1.0 passed at 30 and 31 checks
+([runs/release/](runs/release/)); in that mode the top's DRC leaves out the
+kit's extra rule decks, which its ordinary run passes. `make release` has
+not been run on `483ac9f`.
 
 **Not signed off.** Both levels give SIGNOFF PASS, but the design is not
-signed off, because two of the project's own scripts still fail. Open, each
-a row of [signoff/pending](signoff/pending) with its cause and the attempts
-made:
-
-- The rule reports count trunk nets with a Metal2 or Metal3 segment over the
-  5 um pin-access allowance: 37 of 187 in the partition and 127 of 529 at
-  the top, against 0. Wires on reserved tracks and padded cells without
-  padding are 0 at both levels.
-- The repair stage on the routed database is not the last stage of `make
-  signoff`: it lost timing on engine-route-3 and did not finish routing on
-  engine-route-8. Both levels close without it.
+signed off, because one of the project's own scripts still fails at both
+levels. The rule reports count trunk nets with a Metal2 or Metal3 segment
+over the 5 um pin-access allowance: 37 of 187 in the partition and 127 of
+529 at the top, against 0. Wires on reserved tracks and padded cells
+without padding are 0 at both levels. Four attempts are recorded in
+[signoff/pending](signoff/pending) and
+[runs/bp_slice_route/record.rst](runs/bp_slice_route/record.rst); the
+fourth found that the detailed router confines trunk nets to Metal4 and
+Metal5 only in a session of its own, takes them off those layers again in
+its later iterations with every layer open, and cannot read its own
+confined wires back.
 
 The own checks on both final databases
 ([runs/bp_engine_route/own_checks.txt](runs/bp_engine_route/own_checks.txt))
@@ -71,42 +84,43 @@ inside a partition and 0.35 ns at the top (0.35 and 0.25 before), still
 0.6 ns flat; the reason is in the specification's Budgets table and in
 [runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst).
 
-CI passed from a clean clone of commit `1bdf22c`, which carries the release's
-scripts, with an empty home folder in 1,192 s (19.9 minutes, against the
-20-minute aim) with no other run on the machine; commit `dad2b77` took 981 s.
+CI runs in two lanes side by side within the machine's 15 cores since commit
+`e446140`: `make ci` from a fresh clone with an empty home folder took 573 s
+and 513 s, against the 20-minute aim, with a 4-thread layout job of this
+project running beside it (1,192 s before, on an idle machine).
 
 RTL freeze is declared at commit `d4df49f`, the RTL that both levels were
 built from.
 
 <img src="runs/bp_slice_route/layout.png" width="480" alt="routed bp_slice">
 
-The routed partition (run slice-route-2): the two tile SRAMs along its outer
-edge, the logic below them, its pins on the edge that faces the centre
-column, and the Metal5 bands reserved for chip-level nets across the whole
-outline.
+The routed partition (run slice-route-4, whose layout is slice-route-2's):
+the two tile SRAMs along its outer edge, the logic below them, its pins on
+the edge that faces the centre column, and the Metal5 bands reserved for
+chip-level nets across the whole outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 8.6806 ns, slack at least 0 | bp_slice +0.704 ns, bp_engine +0.163 ns at sign-off; flat +0.126 ns | slice-route-2, engine-route-9 |
-| Hold, fast corner | slack at least 0 | bp_slice +0.071 ns, bp_engine +0.022 ns at sign-off; flat +0.048 ns | slice-route-2, engine-route-9 |
-| Row stream, pin to first register | about 2.8 ns | +0.809 ns of slack against 5.65 ns outside | engine-route-9 |
+| Core clock, slow corner, OCV 5% | 8.6806 ns, slack at least 0 | bp_slice +0.704 ns, bp_engine +0.163 ns at sign-off; flat +0.126 ns | slice-route-4, engine-route-11 |
+| Hold, fast corner | slack at least 0 | bp_slice +0.071 ns, bp_engine +0.022 ns at sign-off; flat +0.048 ns | slice-route-4, engine-route-11 |
+| Row stream, pin to first register | about 2.8 ns | +0.809 ns of slack against 5.65 ns outside | engine-route-11 |
 | Throughput | at least 7.85 updates per cycle | 8.00 | bench, test=workload |
-| Cells per partition | 17,000 planned | 19,883 after synthesis, 25,067 placed | slice-route-2 |
-| Cells of the top's own logic | 12,500 planned | 10,853 after synthesis | engine-route-9 |
-| Partition utilization | 50% | 50.05% routed | slice-route-2 |
-| Partition skew | 0.25 ns | 0.222 ns slow, 0.152 ns typical, 0.112 ns fast | slice-route-2 |
-| Top skew | 0.35 ns | 0.312 ns slow, 0.200 ns typical, 0.159 ns fast | engine-route-9 |
-| Flat skew, insertion delay | 0.6 ns, 5.1 ns | 0.324 ns, 4.649 ns at the slow corner | engine-route-9 |
-| Static IR drop | 1.5% per level, 3% flat | bp_slice 0.149%, bp_engine 0.120%; VDD 0.221%, VSS 0.269% flat | slice-route-2, engine-route-9 |
-| Clock-pin slew, typical | 150 ps | within the limit at both levels | slice-route-2, engine-route-9 |
-| Slew, capacitance, fanout | Liberty limits | clean at both levels | slice-route-2, engine-route-9 |
-| Channel between partitions | at most 40 um | 34.02 um | engine-route-9 |
-| Outline | about twice as wide as tall | 3866.88 x 1871.10 um (2.07) | engine-route-9 |
+| Cells per partition | 17,000 planned | 19,883 after synthesis, 25,067 placed | slice-route-4 |
+| Cells of the top's own logic | 12,500 planned | 10,853 after synthesis | engine-route-11 |
+| Partition utilization | 50% | 50.05% routed | slice-route-4 |
+| Partition skew | 0.25 ns | 0.222 ns slow, 0.152 ns typical, 0.112 ns fast | slice-route-4 |
+| Top skew | 0.35 ns | 0.312 ns slow, 0.200 ns typical, 0.159 ns fast | engine-route-11 |
+| Flat skew, insertion delay | 0.6 ns, 5.1 ns | 0.324 ns, 4.649 ns at the slow corner | engine-route-11 |
+| Static IR drop | 1.5% per level, 3% flat | bp_slice 0.149%, bp_engine 0.120%; VDD 0.221%, VSS 0.269% flat | slice-route-4, engine-route-11 |
+| Clock-pin slew, typical | 150 ps | within the limit at both levels | slice-route-4, engine-route-11 |
+| Slew, capacitance, fanout | Liberty limits | clean at both levels | slice-route-4, engine-route-11 |
+| Channel between partitions | at most 40 um | 34.02 um | engine-route-11 |
+| Outline | about twice as wide as tall | 3866.88 x 1871.10 um (2.07) | engine-route-11 |
 | Rule report | 0, 0, 0 | bp_slice 0, 37, 0; bp_engine 0, 127, 0 (reserved tracks, trunk nets, padding) | `make rules-slice rules-engine` |
-| DRC, LVS | no marker | clean at both levels | slice-route-2, engine-route-9 |
+| DRC, LVS | no marker | clean at both levels | slice-route-4, engine-route-11 |
 | Scan | 4 chains per partition, 4 at the top | 20 chains, 13,570 flops, shift simulated on the final netlists | `make scan-shift-engine` |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | passed at both levels | slice-route-2, engine-route-9 |
-| Power, sustained workload | reported | bp_engine 121.4 mW, bp_slice 26.8 mW | engine-route-9, slice-route-2 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | passed at both levels | slice-route-4, engine-route-11 |
+| Power, sustained workload | reported | bp_engine 121.4 mW, bp_slice 26.8 mW | engine-route-11, slice-route-4 |
 
 Open items stand in [signoff/pending](signoff/pending).
 
