@@ -270,6 +270,15 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 357,829
+   * - release-1454160
+     - both
+     - ``make signoff`` from a fresh clone of ``1454160``, SIGNOFF PASS at both levels, ``make release`` PASS
+     - +0.704, +0.163 (sign-off)
+     - 0
+     - +0.071, +0.022 (sign-off)
+     - 0
+     - 0
+     - 403,122 and 357,829
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -426,4 +435,6 @@ Metal4 and Metal5 in the detailed router and did not succeed. The records
 are in ``bp_slice_route/record.rst`` and ``bp_engine_route/record.rst``;
 the excerpts, pictures, sign-off summaries and own checks in ``runs/`` now
 come from slice-route-4 and engine-route-11.
-
+``make signoff`` from a fresh clone of ``1454160`` rebuilt slice-route-4 and
+engine-route-11 to the same figures in 86 minutes (release-1454160, in
+``release/record.rst``).

@@ -116,3 +116,61 @@ each led to a fix of the ``signoff`` target.
   took over two hours: the front, back, wells and five of the six extra
   decks gave no marker, and the last extra deck was still running when this
   record was written. Since ``84ba5ae`` the partition's make runs once.
+
+``make signoff`` on commit ``1454160``
+--------------------------------------
+
+``make signoff`` ran from a fresh clone of commit ``1454160`` (a checkout
+under the project's work area, so ``lock`` was compared), with an empty build
+folder, from 06:01 to 07:27 UTC on 25 December 2026, 86 minutes (5,137 s),
+with a CI run of the same commit beside it for its first 9 minutes. The
+repair stage at the end of each level's flow found no sign-off limit
+missed on either extraction and passed both layouts on unchanged:
+
+::
+
+  before the repair: setup 0.376 ns, hold 0.077 ns, slew violators 0, capacitance violators 0
+  no sign-off limit missed on the extraction, so the routed level goes on unchanged
+  before the repair: setup 0.392 ns, hold 0.033 ns, slew violators 0, capacitance violators 0
+  no sign-off limit missed on the extraction, so the routed level goes on unchanged
+
+Both final databases have the sizes of slice-route-4's and engine-route-11's,
+and every sign-off figure equals theirs and release 1.0's:
+
+::
+
+  SIGNOFF PASS bp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+The make ended with exit status 2, because the rule reports of both levels
+fail (37 of 187 and 127 of 529 trunk nets). Every other own check passed:
+outline and abstract, utilization, the skew of each level, flat skew and
+insertion delay, flat timing at every corner and mode, the IR sum, the
+scan shift through all twenty chains and the four-state reset simulation of
+the RTL and the final netlists.
+
+``make release`` was first started while the partition's own sign-off run
+was still writing its report, which the top's release run reads. The top's
+release run then found no run of the partition that had judged its GDS:
+
+::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail bp_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL bp_engine (not signed off): 28 passed; failed: lvs, levels, record; not applicable: frozen, rebuilt, faults
+
+That run is void, because its input was incomplete (the partition's LVS
+and power were missing too); it was run again once the partition's sign-off
+had ended.
+
+The second ``make release`` on the same build folder passed at both levels
+in 451 s:
+
+::
+
+  SIGNOFF PASS bp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+``bp_slice.txt``, ``bp_engine.txt`` and ``own_checks.txt`` beside this file
+now come from this run and its ``make release``; release 1.0's figures
+above are the same.

@@ -35,14 +35,17 @@ stage on its own extraction (the density fill step of the flow, so part of
 `make signoff`), which repairs slew, capacitance, setup and hold when the
 extraction misses a sign-off limit, routes the changed nets again, repairs
 antennas and checks the result. Runs slice-route-4 and engine-route-11
-built both levels with it from the routed stages in this machine's build
-folder (not from a fresh clone): the stage found no limit missed on either
-level and passed both layouts on unchanged, so every stage database equals
-those of slice-route-2 and engine-route-9, the runs of release 1.0. The
-figures below come from slice-route-4 and engine-route-11, on commit
-`483ac9f`, and are measured by the sign-off runs and own checks named in
-each row ([runs/runs.rst](runs/runs.rst)). A form of the stage that
-repaired at margins cost the top its hold (engine-route-10,
+built both levels with it: the stage found no limit missed on either level
+and passed both layouts on unchanged, so every stage database equals those
+of slice-route-2 and engine-route-9, the runs of release 1.0. `make
+signoff` from a fresh clone of commit `1454160` with an empty build folder
+then rebuilt both levels to the same figures in 86 minutes, and `make
+release` passed at both levels on its databases
+([runs/release/record.rst](runs/release/record.rst)). The figures below
+come from slice-route-4 and engine-route-11, which that run reproduced, and
+are measured by the sign-off runs and own checks named in each row
+([runs/runs.rst](runs/runs.rst)). A form of the stage that repaired at
+margins cost the top its hold (engine-route-10,
 [runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst)).
 
 **Sign-off.** Both levels give **SIGNOFF PASS** in their whole `signoff
@@ -52,10 +55,9 @@ run`: `bp_slice` at 30 checks (slice-route-4,
 [runs/bp_engine_signoff/summary.txt](runs/bp_engine_signoff/summary.txt)),
 DRC, LVS, equivalence, crossings, gate-level bench, mutants, coverage,
 timing, electrical, IR, grid and the comparison with the recorded figures
-among them. With `--release` release 1.0 passed at 30 and 31 checks
-([runs/release/](runs/release/)); in that mode the top's DRC leaves out the
-kit's extra rule decks, which its ordinary run passes. `make release` has
-not been run on `483ac9f`.
+among them. With `--release` both levels pass at 30 and 31 checks on commit
+`1454160` ([runs/release/](runs/release/)); in that mode the top's DRC
+leaves out the kit's extra rule decks, which its ordinary run passes.
 
 **Not signed off.** Both levels give SIGNOFF PASS, but the design is not
 signed off, because one of the project's own scripts still fails at both
@@ -87,7 +89,8 @@ inside a partition and 0.35 ns at the top (0.35 and 0.25 before), still
 CI runs in two lanes side by side within the machine's 15 cores since commit
 `e446140`: `make ci` from a fresh clone with an empty home folder took 573 s
 and 513 s, against the 20-minute aim, with a 4-thread layout job of this
-project running beside it (1,192 s before, on an idle machine).
+project running beside it (1,192 s before, on an idle machine), and 536 s
+from a fresh clone of `1454160` beside a `make signoff` run.
 
 RTL freeze is declared at commit `d4df49f`, the RTL that both levels were
 built from.
