@@ -108,10 +108,11 @@ ENGINE_PLACE_INPUTS = $(ENGINE_FLOW)/scan_stitch.tcl $(ENGINE_FLOW)/repair.tcl $
 ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_FLOW)/,clock_trunk.tcl clock_balance.tcl post_cts.tcl antenna_cells.tcl) \
   $(RULES_DIR)/rules_trunk_ndr.tcl
 ENGINE_GRT_INPUTS = $(ENGINE_FLOW)/pre_route.tcl $(ENGINE_FLOW)/post_route.tcl $(ENGINE_FLOW)/antenna_cells.tcl \
-  $(ENGINE_FLOW)/clock_balance.tcl
-ENGINE_ROUTE_INPUTS = $(ENGINE_CONFIG) $(ENGINE_FLOW)/pre_detail_route.tcl $(ENGINE_FLOW)/post_detail_route.tcl
+  $(ENGINE_FLOW)/clock_balance.tcl $(RULES_DIR)/trunk_route.tcl $(RULES_DIR)/trunk_route_run.tcl
+ENGINE_ROUTE_INPUTS = $(ENGINE_CONFIG) $(ENGINE_FLOW)/pre_detail_route.tcl $(ENGINE_FLOW)/post_detail_route.tcl \
+  $(RULES_DIR)/trunk_route.tcl
 ENGINE_FINISH_INPUTS = $(ENGINE_CONFIG) $(filter %.gds,$(SLICE_VIEW_FILES)) $(ENGINE_FLOW)/eco.tcl $(RULES_DIR)/eco_repair.tcl \
-  $(RULES_DIR)/eco_extract.tcl $(ENGINE_FLOW)/pre_route.tcl
+  $(RULES_DIR)/eco_extract.tcl $(ENGINE_FLOW)/pre_route.tcl $(RULES_DIR)/trunk_route.tcl
 
 define digest
 $(ENGINE_STAMPS)/$(1).sha1: FORCE $(2)

@@ -8,7 +8,21 @@ if {[catch {check_placement} message]} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
   }
+  # the trunk cells stay where their held wires reach them
+  set locked {}
+  foreach net [trunk_route_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   set moved 0
   foreach inst [$block getInsts] {
@@ -24,3 +38,6 @@ if {[catch {check_placement} message]} {
   utl::report "cells moved by the legalizer: $moved, their nets routed again"
   detailed_route {*}$::all_args
 }
+
+# the trunk's own wires back in place of the special wiring that held them (trunk_route.tcl)
+trunk_release $::env(RESULTS_DIR)/5_2_trunk_wires.tcl

@@ -65,3 +65,7 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
+
+# clock trunk routed alone on Metal4 and Metal5 in a session of its own, and put into this one (trunk_route.tcl)
+source $::env(RULES_DIR)/trunk_route.tcl
+trunk_route_apart

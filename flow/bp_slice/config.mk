@@ -101,6 +101,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/post_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(SLICE_DIR)/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/post_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # repair on the extracted routes, as the last stage. the density fill step's session erases FILL_CELLS.

@@ -20,9 +20,9 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-# the level goes on unchanged unless its extraction misses a sign-off limit. every repair reroutes the trunk
-# nets (see below), which moves clock arrivals by tens of picoseconds: on engine-route-10, 4 cells added or
-# resized at the margins below took the top's hold at sign-off from +0.022 ns to -0.015 ns.
+# the level goes on unchanged unless its extraction misses a sign-off limit. in its first form every repair
+# rerouted the trunk nets, which moved clock arrivals by tens of picoseconds: on engine-route-10, 4 cells added
+# or resized at the margins below took the top's hold at sign-off from +0.022 ns to -0.015 ns.
 foreach port $::eco_case_ports {
   unset_case_analysis [get_ports $port]
 }
@@ -211,20 +211,15 @@ proc eco_detailed_route { } {
   set_routing_layers -signal $range -clock [lindex $::trunk_ndr_layers 0]-[lindex $::trunk_ndr_layers end]
 }
 
-# the trunk nets are routed again with the changed ones. the detailed router reads the per-path rule changes
-# of a routed net with a non-default rule back wrongly and writes it back in pieces (39 trunk nets open at
-# sign-off's LVS in the first run of this stage)
+# the trunk nets, routed on their own layers at global route, are held as special wiring while the changed
+# nets are routed (trunk_route.tcl): the detailed router reads a routed net with a non-default rule back at the
+# default width and wrote it back in pieces (39 trunk nets open at sign-off's LVS in the first run of this
+# stage), and with every layer open it takes trunk nets off their layers. the cells that the repair left
+# unchanged, the trunk cells among them, were locked above.
 set rounds 0
 if { [llength $changed] } {
-  set trunk 0
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if { $rule ne "NULL" && [$rule getName] eq $::trunk_ndr_name && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr trunk
-    }
-  }
-  utl::report "trunk nets routed again: $trunk"
+  source $::env(RULES_DIR)/trunk_route.tcl
+  trunk_hold $::env(RESULTS_DIR)/6_0_eco_trunk_wires.tcl
   eco_detailed_route
   while { [check_antennas] && $rounds < 3 } {
     repair_antennas
@@ -232,6 +227,7 @@ if { [llength $changed] } {
     incr rounds
   }
   set violations [detailed_route_num_drvs]
+  trunk_release $::env(RESULTS_DIR)/6_0_eco_trunk_wires.tcl
 } else {
   utl::report "nothing to route again"
   set violations 0
