@@ -1,6 +1,11 @@
+# the trunk's own wires back in place of the special wiring that held them (trunk_route.tcl). this comes first:
+# the legalizer's check of blocked layers fails every cell under the held trunk's via stacks (1,242 cells in
+# the first run of this form, DPL-0033).
+trunk_release $::env(RESULTS_DIR)/5_2_trunk_wires.tcl
+
 # the antenna repair's diodes are placed without the legalizer's check of blocked layers, and one that lands on
 # a supply via of a rail bridge fails that check at the fill stage (engine-route-5). such diodes move to legal
-# sites, and the nets of every cell that moved are routed again.
+# sites, and the nets of every cell that moved are routed again, with the trunk held as before.
 if {[catch {check_placement} message]} {
   utl::report "placement after the antenna repair: $message"
   set block [ord::get_db_block]
@@ -8,7 +13,7 @@ if {[catch {check_placement} message]} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
   }
-  # the trunk cells stay where their held wires reach them
+  # the trunk cells stay where their wires reach them
   set locked {}
   foreach net [trunk_route_nets] {
     foreach iterm [$net getITerms] {
@@ -36,8 +41,7 @@ if {[catch {check_placement} message]} {
     }
   }
   utl::report "cells moved by the legalizer: $moved, their nets routed again"
+  trunk_hold $::env(RESULTS_DIR)/5_2_trunk_wires_legal.tcl
   detailed_route {*}$::all_args
+  trunk_release $::env(RESULTS_DIR)/5_2_trunk_wires_legal.tcl
 }
-
-# the trunk's own wires back in place of the special wiring that held them (trunk_route.tcl)
-trunk_release $::env(RESULTS_DIR)/5_2_trunk_wires.tcl
