@@ -358,6 +358,15 @@ A rule report from each routed database counts block wires on reserved
 tracks, trunk nets off their layers or width, and padded cells placed
 without their padding. Each count must be zero.
 
+The trunk nets are routed before every other net: at the end of global
+routing they are routed alone, with Metal4 and Metal5 as the only routing
+layers, so that each trunk pin is reached by a via stack, and with an
+antenna diode beside any trunk pin that breaks an antenna limit. Their
+wires are then held as special wiring while the detailed router, the
+antenna repair and the repair stage route the rest with every layer open,
+and are put back as the nets' own wires at the trunk rule's widths after
+each of those steps.
+
 Power grid
 ~~~~~~~~~~
 

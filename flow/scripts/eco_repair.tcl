@@ -12,11 +12,38 @@ set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/6_0_eco.spef
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(RULES_DIR)/eco_extract.tcl \
   > $::env(LOG_DIR)/6_0_eco_extract.log 2>@1
 
+# each corner reads the extraction as sign-off does: the kit's extraction rules are nominal only, and sign-off
+# times the slow corner at 1.12 times the extracted capacitance and the fast corner at 0.88 times. read at the
+# nominal capacitance, this stage saw the top's vox_ready path at +0.176 ns, and sign-off at -0.077 ns
+# (engine-route-12).
+set eco_cap_scale [dict create slow 1.12 fast 0.88]
+proc eco_corner_spef { corner scale } {
+  set in [open $::env(RESULTS_DIR)/6_0_eco.spef r]
+  set out [open $::env(RESULTS_DIR)/6_0_eco_$corner.spef w]
+  set scaled 0
+  while { [gets $in line] >= 0 } {
+    if { !$scaled && [regexp {^\*C_UNIT\s+1\s+PF$} $line] } {
+      set line "*C_UNIT $scale PF"
+      set scaled 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if { !$scaled } {
+    utl::error FLW 988 "no *C_UNIT 1 PF line in 6_0_eco.spef to scale for the $corner corner"
+  }
+  return $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+}
+
 # the extraction goes over an estimate from placement, so that the resizer estimates the nets that it makes or
 # changes. without it the resizer saw them as bare pins and left a sg13g2_buf_1 driving 0.35 pF.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+  if { ![dict exists $eco_cap_scale $corner] } {
+    utl::error FLW 989 "no capacitance scale for corner $corner"
+  }
+  read_spef -corner $corner [eco_corner_spef $corner [dict get $eco_cap_scale $corner]]
 }
 set_propagated_clock [all_clocks]
 
@@ -166,7 +193,9 @@ utl::report "drivers buffered halfway: $buffered of [llength $drivers]"
 # setup, then hold with the margin that the levels keep at sign-off. a hold cell goes in at the driver and can
 # take a long wire with it, so slew and capacitance are repaired once more after it (a hold cell at a row_data
 # port drove 0.20 pF with a 1.28 ns slew in engine-eco-4)
-repair_timing -setup -setup_margin 0 -verbose
+# the nets that the repair makes are estimated from placement until they are routed, so setup aims a little
+# past zero
+repair_timing -setup -setup_margin 0.03 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 eco_repair_design
 

@@ -416,3 +416,141 @@ Its whole sign-off run gives SIGNOFF PASS at 30 checks with slice-route-2's
 figures (setup +0.704 ns, hold +0.071 ns, 403,122 um2 and 25,067 cells,
 26.8 mW, IR drop 0.149%, skew 0.222 ns), since its routes are slice-route-2's.
 The excerpts and the picture beside this file come from slice-route-4.
+
+slice-route-5
+-------------
+
+The partition rebuilt from synthesis in an empty build folder, with the
+clock trunk routed apart at global route and held as special wiring through
+detailed routing (commit ``ce327c0``). Everything before global routing is
+as in slice-route-4; the trunk pass added one antenna diode, and the flow's
+antenna loop two more on other nets.
+
+Clock trunk routed apart and held, fifth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth attempt ended with the remark that a fix needs trunk wires that
+the router keeps while it routes the rest. ``flow/scripts/trunk_route.tcl``
+does that in three steps, in the flow of both levels and in the repair
+stage:
+
+1. At the end of global routing (``flow/bp_slice/post_grt.tcl``, and
+   ``flow/bp_engine/post_route.tcl`` at the top) the database is written
+   out and a session of its own (``flow/scripts/trunk_route_run.tcl``)
+   routes the trunk nets alone: every other net's guides set aside, Metal4
+   and Metal5 the only routing layers, so that the router reaches each trunk
+   pin by a via stack. Where a trunk pin then breaks an antenna limit, the
+   script places an ``sg13g2_antennanp`` beside it (``trunk_diode_N``) with
+   every other cell held in place, and routes the net again. The wires come
+   back into the global routing session op for op, with the diodes, and
+   that session stops (FLW-981) if a trunk net is still off its layers.
+2. Before detailed routing (``pre_detail_route.tcl``) the trunk wires are
+   saved to a file and turned into special wiring at their real widths. The
+   detailed router keeps special wiring where it is, so its first pass, its
+   repair iterations and the flow's antenna loop route every other net
+   around the trunk with every layer open.
+3. After detailed routing (``post_detail_route.tcl``) the special wiring is
+   removed and the saved wires are written back as the nets' own routed
+   wires, with the trunk rule's widths. The repair stage holds and releases
+   the trunk the same way around its own detailed routing.
+
+The pass must run in a session of its own: the global routing session has
+run the router's pin access with every layer open, and the router keeps the
+layer range of its first call in a session. In that session the same pass
+left 31 of 187 trunk nets off their layers. A net held as special wiring
+gives up its guides (the router stops on a special net's guide, DRT-0218)
+and its pins' preferred access points (the router's writer crashed on a
+stale one). The pass finds trunk nets by their rule. The repair stage's
+session, which finds them again by their loads, logs 186 trunk nets,
+because the trunk diode counts there as a load that takes no clock on; the
+net keeps its rule, is held with the others and is counted by the rule
+report.
+
+Trials outside the flow, on slice-route-4's global route and on
+engine-route-11's, before the scripts went into the flow:
+
+.. list-table:: Trunk routed apart and held, trials
+   :header-rows: 1
+
+   * - Level
+     - Pass on Metal4 and Metal5 alone
+     - Detailed route of the rest, trunk held
+     - After the wires are released
+   * - bp_slice
+     - 0 of 187 off their layers, 0 violations, 1 diode
+       (``clkbalance_10/A`` on ``clknet_4_14_0_clk_regs``, cumulative
+       ratio 213 against 200), 153 s at 4 threads
+     - 0 violations, 364 s at 4 threads (199 s at 8)
+     - 0 of 187 off their layers, every net routed, 2 antenna violations
+       on other nets (the flow's antenna loop repairs those)
+   * - bp_engine
+     - 0 of 529 off their layers, 0 violations, 1 diode, 175 s at 8
+       threads
+     - 0 violations, 210 s at 8 threads (587 s without the trunk held)
+     - 0 of 529 off their layers, 8 antenna violations on other nets
+
+In slice-route-5 itself the lines of the flow's logs read:
+
+::
+
+  trunk antenna check, round 1: 1 pins over a limit
+  trunk antenna check, round 2: 0 pins over a limit
+  trunk nets after routing alone on Metal4-Metal5: 0 of 187 off their layers (longest 0.00 um), 0 unrouted
+  trunk nets routed alone: 187, router violations 0, diodes 1
+  trunk nets routed apart, with 1 diodes: 187
+  trunk nets held as special wiring: 187
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO GRT-0015] Inserted 2 diodes.
+  [INFO DRT-0199]   Number of violations = 0.
+  trunk nets released from special wiring: 187
+  trunk nets after routing, after the hold: 0 of 187 off their layers (longest 0.00 um), 0 unrouted
+  before the repair: setup 0.375 ns, hold 0.068 ns, slew violators 0, capacitance violators 0
+  no sign-off limit missed on the extraction, so the routed level goes on unchanged
+
+and the rule report (``make rules-slice``):
+
+::
+
+  0 of 187 trunk nets at fault
+  signal and clock wires on reserved tracks    0
+  supply wires in reserved bands               0
+  trunk nets off their layers or width         0
+  padded cells without their padding           0
+  rule report: PASS
+
+Global routing with the trunk pass took 10.2 minutes and detailed routing
+24.4 minutes at four threads.
+
+.. list-table:: slice-route-4 against slice-route-5, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-4
+     - slice-route-5
+   * - Setup slack, slow (ns)
+     - +0.704
+     - +0.697
+   * - Hold slack, fast (ns)
+     - +0.071
+     - +0.051 (``shift``; +0.068 in ``func``)
+   * - Cell area (um2), utilization
+     - 403,122, 50.05%
+     - 403,127, 50.05%
+   * - Placed cells
+     - 25,067
+     - 25,068
+   * - Skew, slow (ns)
+     - 0.222
+     - 0.215
+   * - Static IR drop (%)
+     - 0.149
+     - 0.149
+   * - Power, sustained workload (mW)
+     - 26.8
+     - 26.8
+   * - Trunk nets off their layers (rule report)
+     - 37 of 187
+     - 0 of 187
+   * - Sign-off
+     - SIGNOFF PASS (30 checks)
+     - SIGNOFF PASS (30 checks)
