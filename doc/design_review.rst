@@ -286,3 +286,28 @@ make target.
      - Hold repair at the top with 0.15 ns of margin.
      - Hold +0.022 ns at sign-off and flat hold met at every corner and
        mode (engine-route-9).
+   * - S13
+     - Trunk nets leave Metal4 and Metal5 at buffer pins. With every layer
+       open, the detailed router joins trunk cells 5 to 20 um apart by a
+       direct Metal2 or Metal3 wire, in its first pass and in its repair
+       iterations, whatever the trunk's guides and rule say (37 of 187 trunk
+       nets in slice-route-4, 127 of 529 in engine-route-11).
+     - medium
+     - The trunk nets are routed alone on Metal4 and Metal5 at the end of
+       global routing, in a session of their own, with a diode beside any
+       trunk pin that breaks an antenna limit; their wires are held as
+       special wiring while every other net is routed, and put back after
+       (Manufacturability rules in the specification).
+     - Rule reports at 0 of 187 (slice-route-5) and 0 of 596
+       (engine-route-13) trunk nets at fault (``make rules-slice
+       rules-engine``).
+   * - S14
+     - The repair stage read its extraction at the nominal capacitance for
+       every corner, while sign-off reads the slow corner at 1.12 times and
+       the fast corner at 0.88 times it. It saw the top's ``vox_ready`` path
+       at +0.176 ns and passed the top on; sign-off read -0.077 ns
+       (engine-route-12).
+     - high
+     - The stage reads each corner's extraction with sign-off's scale.
+     - engine-route-13: the stage read -0.056 ns, resized one cell, and
+       sign-off reads setup +0.138 ns.

@@ -10,14 +10,14 @@ clock, the resets, the AXI4-Lite slave and the test ports sit on the south
 edge of the centre column. Bands on Metal5 are kept free of the block's own
 wires over the whole outline, so that chip-level nets can cross it.
 
-The figures below come from the routed top of run engine-route-9 and the
-routed partition of run slice-route-2, as listed in Runs, except where a
-table names engine-route-3 or slice-route-1: those tables (outline, pins,
-input capacitance, scan chains, shift results, band grid) were measured on
-the earlier databases and were not measured again, and the pin positions of
-the south edge moved by a few tracks since. What is seen at the ports and registers is given
-in the Interface of Amudarya-BP, and only what the chip must do about it is
-repeated here.
+The figures below come from the routed top of run engine-route-13 and the
+routed partition of run slice-route-5, as listed in Runs. The tables of the
+outline, pins, input capacitance, scan chains, shift results and band grid
+were first measured on engine-route-3 and slice-route-1. They were measured
+again on engine-route-13 and slice-route-5 from the same kind of report, and
+their captions name these runs. What is seen at the ports and registers is
+given in the Interface of Amudarya-BP, and only what the chip must do about
+it is repeated here.
 
 Hand-off views
 --------------
@@ -44,8 +44,11 @@ partitions and the SRAMs.
      - ``write_abstract_lef`` with every layer that the top uses obstructed
        over the whole outline. The band script of the flow then opens the
        reserved Metal5 bands, removes the TopMetal1 obstruction so that the
-       supply pins stand alone on that layer, and clips the pins to the
-       outline.
+       supply pins stand alone on that layer, and clips the obstructions
+       to the outline. The pins are not clipped. Signal pins straddle the
+       edge by 0.36 um (``clk`` by 0.5 um) as the pin placer puts them, and
+       the TopMetal1 supply pins reach up to 0.63 um past the south and
+       north edges (engine-route-13).
    * - Timing
      - ``bp_engine_slow.lib``, ``bp_engine_typ.lib``,
        ``bp_engine_fast.lib``
@@ -103,10 +106,10 @@ are related to ``clk``.
 The top's sign-off times each partition by its timing view, and the own
 flat check (``make flat-timing``) times both levels' netlists together with
 each level's sign-off extraction. Their worst slacks in the functional mode
-of engine-route-9 with slice-route-2 lie within 0.04 ns of each other. The
+of engine-route-13 with slice-route-5 lie within 0.06 ns of each other. The
 two columns are the worst endpoints of each analysis, not the same path.
 
-.. list-table:: Worst slack, sign-off with the partition's views against flat timing, func (ns)
+.. list-table:: Worst slack, sign-off with the partition's views against flat timing, func, engine-route-13 with slice-route-5 (ns)
    :header-rows: 1
 
    * - Corner
@@ -115,25 +118,25 @@ two columns are the worst endpoints of each analysis, not the same path.
      - Hold, views
      - Hold, flat
    * - slow
-     - +0.163
-     - +0.126
-     - +0.167
-     - +0.176
+     - +0.138
+     - +0.079
+     - +0.118
+     - +0.169
    * - typical
-     - +1.470
-     - +1.434
-     - +0.080
-     - +0.106
+     - +1.208
+     - +1.153
+     - +0.047
+     - +0.096
    * - fast
-     - +1.851
-     - +1.823
-     - +0.022
-     - +0.048
+     - +1.681
+     - +1.635
+     - +0.004
+     - +0.046
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of engine-route-3
+.. list-table:: Outline of engine-route-13 (outline report)
    :header-rows: 1
 
    * - Figure
@@ -166,14 +169,14 @@ do not concern the chip.
 Pins
 ----
 
-.. list-table:: Signal pins of engine-route-3
+.. list-table:: Signal pins of engine-route-13 (abstract)
    :header-rows: 1
    :widths: 10 44 10 36
 
    * - Edge
      - Ports
      - Layer
-     - Position along the edge (um)
+     - Position of the pin centres along the edge (um)
    * - south
      - ``clk``
      - Metal2
@@ -181,11 +184,11 @@ Pins
    * - south
      - ``rst_n``, ``axi_rst_n``, ``axi_clk_en`` and every ``s_axi_`` port
      - Metal2
-     - x 1590.72 to 1791.36
+     - x 1587.84 to 2241.60
    * - south
      - ``test_mode``, ``scan_en``
      - Metal2
-     - x 1809.60, x 1917.12
+     - x 1828.80, x 1914.24
    * - south
      - ``scan_in[19:0]``, ``scan_out[19:0]``
      - Metal2
@@ -193,19 +196,19 @@ Pins
    * - west
      - 42 bits of ``row_data``
      - Metal5
-     - y 922.53 to 947.31
+     - y 922.53 to 939.75
    * - west
      - 22 bits of ``row_data``, ``row_valid``, ``row_ready``, ``row_last``
      - Metal3
-     - y 934.50 to 948.78
+     - y 935.76 to 948.78
    * - east
-     - 36 bits of ``vox_data``
+     - 37 bits of ``vox_data``
      - Metal3
-     - y 922.32 to 941.22
+     - y 922.32 to 937.44
    * - east
-     - 28 bits of ``vox_data``, ``vox_valid``, ``vox_ready``, ``vox_last``
+     - 27 bits of ``vox_data``, ``vox_valid``, ``vox_ready``, ``vox_last``
      - Metal5
-     - y 932.19 to 948.57
+     - y 936.39 to 948.57
 
 Pins on the south edge are 0.20 x 0.72 um (``clk`` 0.20 x 1.00 um), and pins
 on the west and east edges 0.72 x 0.20 um. The exact place of every pin is
@@ -215,27 +218,29 @@ between the partitions, so none of them is on a reserved track.
 Several inputs carry long wires inside the block, which the chip's drivers
 see as load.
 
-.. list-table:: Input capacitance in the slow timing view of engine-route-3
+.. list-table:: Input capacitance in the slow timing view of engine-route-13
    :header-rows: 1
 
    * - Port
      - Capacitance (pF)
-   * - ``test_mode``
-     - 0.691
    * - ``row_data``
-     - 0.134 to 0.425
-   * - ``row_valid``
-     - 0.411
+     - 0.0925 to 0.4277
    * - ``vox_ready``
-     - 0.339
-   * - ``row_last``
-     - 0.199
+     - 0.3954
+   * - ``row_valid``
+     - 0.2888
+   * - ``scan_in``
+     - 0.0033 to 0.2395
    * - ``rst_n``
-     - 0.105
+     - 0.1561
+   * - ``row_last``
+     - 0.1527
    * - ``clk``
-     - 0.032
+     - 0.0335
+   * - ``test_mode``
+     - 0.0230
    * - every other input
-     - under 0.01
+     - under 0.02
 
 Clock
 -----
@@ -245,7 +250,7 @@ the roots of the top's own tree. ``axi_clk`` is ``clk`` through the clock
 gate ``sg13g2_slgcp_1`` and is a branch of the same tree, balanced with it.
 The chip supplies one clock pin only.
 
-.. list-table:: Clock arrival from the clk pin, engine-route-9 with slice-route-2, sign-off extraction (ns)
+.. list-table:: Clock arrival from the clk pin, engine-route-13 with slice-route-5, sign-off extraction (ns)
    :header-rows: 1
 
    * - Corner
@@ -256,44 +261,66 @@ The chip supplies one clock pin only.
      - Flat, latest
      - Flat skew
    * - slow
-     - 4.325
-     - 4.476
-     - 4.637
-     - 0.312
-     - 4.649
-     - 0.324
+     - 4.327
+     - 4.454
+     - 4.600
+     - 0.272
+     - 4.657
+     - 0.330
    * - typical
-     - 2.756
-     - 2.836
-     - 2.956
-     - 0.200
-     - 2.970
-     - 0.215
+     - 2.745
+     - 2.819
+     - 2.919
+     - 0.174
+     - 2.976
+     - 0.231
    * - fast
-     - 1.871
-     - 1.927
-     - 2.030
-     - 0.159
-     - 2.030
-     - 0.159
+     - 1.855
+     - 1.911
+     - 1.997
+     - 0.142
+     - 2.032
+     - 0.176
 
 The top's registers are its 2,778 registers of ``clk`` and ``axi_clk``
 (``make clock-engine``). The flat figures take all 13,570 registers of both
-levels (``make clock-flat``), whose earliest is a top register. The limits are
-0.35 ns of skew at the top, 0.6 ns flat and 5.1 ns of flat insertion delay.
-The top's earliest registers are those of the AXI slave, behind its two
-clock gates in the south strip.
+levels (``make clock-flat``), whose earliest is a top register and whose
+latest is a register of ``u_slice_2``. The limits are 0.35 ns of skew at the
+top, 0.6 ns flat and 5.1 ns of flat insertion delay. At the slow and fast
+corners the top's earliest registers are those of the AXI slave, behind its
+two clock gates in the south strip. At the typical corner the earliest is a
+register of the crossbar (``u_xbar/rs_data[77]``).
 
 The port budgets count from the mean arrival at the top's registers, so the
 budgets hold when the chip's registers that face the block's ports are
 clocked at about that mean arrival, and the chip's tree reaches the ``clk``
-pin earlier by the same amount. The timing views of engine-route-9 give
-``clk`` a ``min_clock_tree_path`` of 2.043 ns and a ``max_clock_tree_path``
-of 4.477 ns at the slow corner (rise), 1.327 and 2.907 ns at the typical
-corner and 0.924 and 2.038 ns at the fast corner. The minimum is the arrival
-at the partitions' clock pins and the maximum that at the latest register,
-so a chip tree must balance on the registers' mean arrival in the table
-above, not on the minimum.
+pin earlier by the same amount. The timing views give ``clk`` the clock tree
+paths below.
+
+.. list-table:: Clock tree paths of clk in the timing views of engine-route-13, rise (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+   * - slow
+     - 2.050
+     - 2.085
+   * - typical
+     - 2.400
+     - 1.359
+   * - fast
+     - 1.661
+     - 0.949
+
+At every corner both figures lie below the earliest arrival at the top's
+registers in the table above, and at the typical and fast corners the
+minimum is larger than the maximum. Neither figure therefore gives the
+arrival at the block's registers. The views of engine-route-9, written by
+the same script, gave the arrival at the partitions' clock pins as the
+minimum and that at the latest register as the maximum, and the cause of
+the change was not found. A chip tree must balance on the registers' mean
+arrival in the table above, not on the clock tree paths of the views.
 
 Ports and budgets by mode
 -------------------------
@@ -459,7 +486,7 @@ at 1. The longest chain takes 695 shift cycles, 34.75 us per load at that
 rate. The constraints define the functional and shift modes only, so no
 capture mode is timed.
 
-.. list-table:: Scan chains of engine-route-3 and slice-route-1 (``make scan-shift-engine``)
+.. list-table:: Scan chains of engine-route-13 and slice-route-5 (``make scan-shift-engine``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -485,24 +512,24 @@ Every one of the 13,570 flops is a scan flop on one of the twenty chains,
 and a shift of 1,870 cycles through all of them on the final netlists
 returned every pattern unchanged.
 
-.. list-table:: Shift-mode results of engine-route-3
+.. list-table:: Shift-mode results of engine-route-13 with slice-route-5
    :header-rows: 1
 
    * - Check
      - Result
    * - Flat setup, slow (``make flat-timing``)
-     - +20.536 ns
+     - +20.484 ns
    * - Flat hold, fast (``make flat-timing``)
-     - -0.036 ns at ``u_slice_2/grant_q``
+     - +0.046 ns at ``u_row_skid/in_data[21]``
    * - Sign-off hold, fast
-     - -0.003 ns at ``u_row_skid/in_data[61]`` from ``row_data[61]``
-   * - Sign-off capacitance, slow
-     - 462.2 fF against 300 fF at the input buffer of ``scan_in[0]``
+     - +0.004 ns at ``u_row_skid/in_data[21]`` from ``row_data[21]``
+   * - Sign-off capacitance, slow, worst pin
+     - 63.6 fF against 64 fF at ``u_bank_sram_0/u_macro/B_DOUT[24]``
 
 Metal5 band grid
 ----------------
 
-.. list-table:: Band grid of engine-route-3
+.. list-table:: Band grid of engine-route-13
    :header-rows: 1
 
    * - Figure
@@ -522,7 +549,7 @@ Metal5 band grid
      - 0 signal and clock wires, 0 supply wires
 
 The partitions' bands lie on the same grid (outline report of
-engine-route-3), so every band is open across the whole width of the block.
+engine-route-13), so every band is open across the whole width of the block.
 The abstract obstructs Metal1 to Metal4 over the whole outline and Metal5
 outside the bands. A chip-level net therefore crosses the block horizontally
 on Metal5 inside a band, and enters or leaves it at the west or east edge or
@@ -538,9 +565,12 @@ Supply
 
 The block has one supply, VDD at 1.2 V with VSS. Its pins are the TopMetal1
 straps on the partitions' strap tracks, which run over the whole height of
-the block: 95 of VDD and 92 of VSS (engine-route-9). The grid also has eight
+the block. The abstract of engine-route-13 holds 95 TopMetal1 pin shapes of
+VDD and 92 of VSS. They are the 53 VDD and 52 VSS straps, and 42 VDD and 40
+VSS short shapes on the same straps, which span the channel between the
+partitions on either side of the centre column. The grid also has eight
 short VSS straps on TopMetal1, 235.62 um long, at x 1560.06 and 2305.62 um
-beside the row-store macros, off the strap tracks; they are not pins, and
+beside the row-store macros, off the strap tracks. They are not pins, and
 the abstract obstructs them. The chip's straps on TopMetal2 cross the pins
 and connect through TopVia2.
 
@@ -583,7 +613,7 @@ the SRAMs, where they connect the macros' Metal4 supply pins to TopMetal1.
 
 The strap pattern on TopMetal1 maps onto itself under MY.
 
-.. list-table:: Static IR drop, slice-route-2 and engine-route-9 (``make ir-sum``)
+.. list-table:: Static IR drop, slice-route-5 and engine-route-13 (``make ir-sum``)
    :header-rows: 1
 
    * - Rail
@@ -593,13 +623,13 @@ The strap pattern on TopMetal1 maps onto itself under MY.
      - Limit, flat
    * - VDD
      - 0.104%
-     - 0.117%
-     - 0.221%
+     - 0.089%
+     - 0.193%
      - 3%
    * - VSS
      - 0.149%
-     - 0.120%
-     - 0.269%
+     - 0.140%
+     - 0.289%
      - 3%
 
 Each level's limit is 1.5%. The drop is computed with ideal supplies on the
@@ -623,21 +653,22 @@ Estimates
        clock latency without the top's derate. The hold budget of the
        partition's inputs covers the difference. The flat check
        with both levels' sign-off extraction found -0.036 ns of hold on a
-       path into partition 2 in engine-route-3, without that budget, and
-       +0.033 ns at the fast corner in engine-route-4 and +0.048 ns in
-       engine-route-9, with it.
-     - slice-route-2, engine-route-9
+       path into partition 2 in engine-route-3, without that budget. With
+       it, its worst hold at the fast corner was +0.033 ns in
+       engine-route-4 and +0.046 ns in engine-route-13, the latter at a
+       register of the top (``u_row_skid/in_data[21]``).
+     - slice-route-5, engine-route-13
    * - Timing views of the top
      - Written from the flow's nominal extraction at every corner, while
        sign-off reads 1.12 and 0.88 times the capacitance at the slow and fast
-       corners. Their minimum clock tree path is the partitions' clock pins
-       (see Clock).
-     - engine-route-9
+       corners. Their clock tree paths of ``clk`` do not give the arrival at
+       the top's registers (see Clock).
+     - engine-route-13
    * - Extraction
      - The kit's extraction rules are nominal only. The slow and fast
        corners scale the nominal capacitance, in sign-off and in the slow
        and fast parasitics of the views alike.
-     - engine-route-9
+     - engine-route-13
    * - SRAM fast corner
      - The SRAM's fast view is at -55 C, the standard cells' at -40 C.
      - every run
@@ -645,33 +676,34 @@ Estimates
      - Activity from the bench without cell delays, so glitch power is left
        out. Each partition counts with the 26.77 mW of its own run. IR drop
        is static only.
-     - slice-route-2, engine-route-9
+     - slice-route-5, engine-route-13
    * - Partition and SRAMs in the top's checks
      - The top was routed against the partition's abstract. The top's DRC
        and LVS treat the partitions and the SRAMs as black boxes, and the
        partition's own run passed both, so the merged layout has not been
-       checked as a whole. One sign-off run of the same top (the second
+       checked as a whole. One sign-off run of engine-route-9 (the second
        try of the release run) did check DRC over the partitions' layout,
-       the SRAMs still black boxes: its front, back, wells and five of six
+       the SRAMs still black boxes. Its front, back, wells and five of six
        extra decks gave no marker, and the sixth had not ended after two
        hours.
-     - slice-route-2, engine-route-9
+     - slice-route-5, engine-route-13
    * - Antenna at the partition's inputs
      - Not checked, since the partition's abstract has no gate area.
-     - engine-route-9
+     - engine-route-13
    * - Density
      - Not checked at either level.
-     - slice-route-2, engine-route-9
+     - slice-route-5, engine-route-13
 
 Open items
 ----------
 
-The whole sign-off run of each level ends SIGNOFF PASS: the top's of
-engine-route-9 and the partition's of slice-route-2, and again those of
-engine-route-11 and slice-route-4, which are the same layouts after the
-repair stage that ends each level's flow (it found nothing to repair).
-What the requirements ask beyond the sign-off command and is not met is a
-row of the project's pending list.
+The whole sign-off run of each level ends SIGNOFF PASS, that of the top on
+engine-route-13 and that of the partition on slice-route-5. The project's
+rule reports pass on both databases, with 0 of 596 trunk nets at fault at
+the top and 0 of 187 in the partition, and every other count at 0. What the
+requirements ask beyond the sign-off command and is not met is a row of the
+project's pending list, which is now empty. The table below holds what the
+chip must still take care of.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -680,10 +712,13 @@ row of the project's pending list.
    * - Item
      - Figure
      - Effect at the chip
-   * - Rule reports
-     - 127 of 529 trunk nets at the top (engine-route-9) and 37 of 187 in
-       the partition (slice-route-2) have Metal2 or Metal3 segments beyond
-       the 5 um pin-access allowance
-     - None. No block wire is on a reserved track.
+   * - Thin hold at the row inputs
+     - At sign-off of engine-route-13, +0.004 ns at the fast corner from
+       ``row_data[21]`` to the row skid buffer's register
+       ``u_row_skid/in_data[21]``. Four ``row_data`` inputs lie under
+       +0.021 ns at sign-off. The flat check reads +0.046 ns on the same
+       register.
+     - The chip's registers that drive ``row_data`` must keep the minimum
+       input delay that the interface gives (see Ports and budgets by mode).
 
 What is missing from the hand-off is listed under Hand-off views.

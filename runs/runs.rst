@@ -279,6 +279,33 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 403,122 and 357,829
+   * - slice-route-5
+     - bp_slice
+     - rebuilt from synthesis, clock trunk routed apart at global route and held through detailed routing, whole sign-off run (SIGNOFF PASS)
+     - +0.697 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 403,127, 50.05% utilization
+   * - engine-route-12
+     - bp_engine
+     - rebuilt from synthesis on slice-route-5, trunk routed apart and held; first detailed route stopped on DPL-0033, second routed; sign-off stopped on a setup miss
+     - -0.077 (sign-off)
+     - -0.077
+     - not read
+     - 0
+     - 0
+     - not read
+   * - engine-route-13
+     - bp_engine
+     - engine-route-12's routes through the repair stage read at sign-off's capacitance scale (1 resize, 1 buffer), whole sign-off run
+     - +0.138 (sign-off)
+     - 0
+     - +0.004 (sign-off)
+     - 0
+     - 0
+     - 357,947
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -438,3 +465,20 @@ come from slice-route-4 and engine-route-11.
 ``make signoff`` from a fresh clone of ``1454160`` rebuilt slice-route-4 and
 engine-route-11 to the same figures in 86 minutes (release-1454160, in
 ``release/record.rst``).
+
+Clock trunk on its layers: slice-route-5 to engine-route-13
+-----------------------------------------------------------
+
+Both levels were rebuilt from synthesis in an empty build folder with the
+clock trunk routed alone on Metal4 and Metal5 at the end of global routing
+and held as special wiring while every other net is routed. slice-route-5
+signs off with 0 of 187 trunk nets off their layers. engine-route-12 first
+stopped in its detailed route stage on the legalizer's blocked-layer check
+under the held trunk, and, once routed, failed sign-off's setup on the
+``vox_ready`` path by 0.077 ns, which the repair stage, reading nominal
+capacitance, had not seen. engine-route-13 ran the repair stage at
+sign-off's capacitance scale on engine-route-12's routes and signs off with
+0 of 596 trunk nets off their layers. The records are in
+``bp_slice_route/record.rst`` and ``bp_engine_route/record.rst``; the
+excerpts, pictures, sign-off summaries and own checks in ``runs/`` now come
+from slice-route-5 and engine-route-13.

@@ -523,3 +523,150 @@ whole sign-off run gives SIGNOFF PASS at 31 checks, ``record`` among them,
 with engine-route-9's figures: setup +0.163 ns, hold +0.022 ns, 357,829 um2,
 121.4 mW, IR drop 0.120%. The excerpts, pictures and own checks in this
 folder come from engine-route-11 and slice-route-4.
+
+engine-route-12
+---------------
+
+The top rebuilt from synthesis in an empty build folder against the views of
+slice-route-5, with the clock trunk routed apart at global route and held as
+special wiring through detailed routing, as in the partition
+(``bp_slice_route/record.rst``, slice-route-5, gives the method and the
+trials). The top's tree has 596 trunk nets, against 529 in engine-route-11;
+the difference was not traced. The trunk pass routed all 596 on Metal4 and
+Metal5 with no router violation and placed 4 diodes:
+
+::
+
+  trunk antenna check, round 1: 4 pins over a limit
+  trunk antenna check, round 2: 0 pins over a limit
+  trunk nets after routing alone on Metal4-Metal5: 0 of 596 off their layers (longest 0.00 um), 0 unrouted
+  trunk nets routed alone: 596, router violations 0, diodes 4
+
+The first detailed route stage then stopped in its own hook, which legalizes
+antenna diodes after the flow's antenna loop:
+
+::
+
+  [WARNING DPL-0010] Blocked layers check failed (1242).
+  [ERROR DPL-0033] detailed placement checks failed.
+  Error: detail_route.tcl, 73 DPL-0033
+
+With the trunk held as special wiring, the legalizer's check of blocked
+layers fails every cell under the trunk's via stacks. The hook now puts
+the trunk's own wires back first, checks the placement then, and holds the
+trunk again for the reroute after a legalization. Run again, the stage
+found one diode of the antenna loop on a blocked site, as in engine-route-5,
+moved it and routed its nets again:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO GRT-0015] Inserted 8 diodes.
+  [INFO DRT-0199]   Number of violations = 0.
+  trunk nets released from special wiring: 596
+  trunk nets after routing, after the hold: 0 of 596 off their layers (longest 0.00 um), 0 unrouted
+  [WARNING DPL-0010] Blocked layers check failed (1).
+  placement after the antenna repair: DPL-0033
+  cells moved by the legalizer: 1, their nets routed again
+  [INFO DRT-0199]   Number of violations = 0.
+  trunk nets after routing, after the hold: 0 of 596 off their layers (longest 0.00 um), 0 unrouted
+
+Detailed routing took 12.0 minutes at eight threads. The repair stage read
+its own extraction at setup +0.176 ns and hold +0.006 ns and left the top
+unchanged. The rule report passed (0 of 596 trunk nets at fault), but the
+whole sign-off run failed on setup:
+
+::
+
+  FAIL  slack        41 of 42 items passed, 162 s
+        fail setup/func/slow_1p08V_125C: -0.077129 ns (at least 0), vox_ready to u_vox_skid/vox_data[26]$_SDFFE_PN0P_/D; 1 of 5989 endpoints miss, by 0.07713 ns in all
+
+``vox_ready`` still reaches its input buffer over 1.6 mm of wire (441 fF at
+sign-off) and fans out through ``sg13g2_buf_1`` cells, the path that
+engine-route-4 missed. The repair stage read every corner at the nominal
+capacitance of the kit's extraction rules, while sign-off reads the slow
+corner at 1.12 times it and the fast corner at 0.88 times. The run was
+stopped after 21 checks, with every other check that had run passing.
+
+engine-route-13
+---------------
+
+engine-route-12's routed database through the repair stage again, with the
+stage's extraction read as sign-off reads it: a copy of the SPEF with the
+capacitance unit at 1.12 for the slow corner and one at 0.88 for the fast
+corner. The stage now saw the miss, and setup repair at 0.03 ns past zero
+resized one cell; the electrical repair buffered one fanout miss, and hold
+repair at its 0.05 ns margin inserted nothing. The changed nets were routed
+with the trunk held, and one round of antenna repair followed:
+
+::
+
+  before the repair: setup -0.056 ns, hold -0.006 ns, slew violators 0, capacitance violators 0
+  [INFO RSZ-0038] Inserted 1 buffers in 2 nets.
+  [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+  [INFO RSZ-0046] Found 5 endpoints with hold violations.
+  cells added or resized by the repair: 3
+  trunk nets held as special wiring: 596
+  trunk nets released from special wiring: 596
+  trunk nets after routing, after the hold: 0 of 596 off their layers (longest 0.00 um), 0 unrouted
+  router violations: 0, antenna repair rounds: 1
+
+The stage took 4.8 minutes at eight threads.
+Its whole sign-off run gives SIGNOFF PASS at 31 checks, and the rule report
+passes:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          11 of 11 items passed
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+  0 of 596 trunk nets at fault
+  rule report: PASS
+
+Hold at sign-off is +0.004 ns at the fast corner, from ``row_data[21]`` to
+``u_row_skid/in_data[21]``, and four ``row_data`` inputs are under
++0.021 ns. Their input delay counts from the clock arrival at a bank
+arbiter's register, which the row skid buffer's registers follow by about
+0.19 ns at the fast corner. The stage's hold repair found five endpoints
+under its 0.05 ns margin and inserted nothing, and the cause was not found;
+a scratch session that ran the same repair on the final database stopped
+on the extraction's state (EST-0104) before it started. Flat timing reads
+the same inputs at +0.046 ns.
+
+.. list-table:: engine-route-11 against engine-route-13, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - engine-route-11
+     - engine-route-13
+   * - Setup WNS, slow (ns)
+     - +0.163
+     - +0.138
+   * - Hold WNS, fast (ns)
+     - +0.022
+     - +0.004
+   * - Flat setup and hold (ns)
+     - +0.126, +0.048
+     - +0.079, +0.046
+   * - Top's registers, skew slow / typical / fast (ns)
+     - 0.312 / 0.200 / 0.159
+     - 0.272 / 0.174 / 0.142
+   * - Flat skew and insertion delay, slow (ns)
+     - 0.324, 4.649
+     - 0.330, 4.657
+   * - Trunk nets at fault in the rule report
+     - 127 of 529
+     - 0 of 596
+   * - Cell area (um2)
+     - 357,829
+     - 357,947
+   * - Static IR drop (%)
+     - 0.120
+     - 0.140
+   * - Power, sustained workload (mW)
+     - 121.4
+     - 121.6
+
+The excerpts, pictures and own checks in this folder come from
+engine-route-13 and slice-route-5.
