@@ -306,6 +306,15 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 357,947
+   * - release-56a8e8a
+     - both
+     - ``make signoff`` from a fresh clone of ``56a8e8a``, SIGNOFF PASS at both levels, every own check passes, ``make release`` PASS
+     - +0.697, +0.138 (sign-off)
+     - 0
+     - +0.051, +0.004 (sign-off)
+     - 0
+     - 0
+     - 403,127 and 357,947
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -482,3 +491,7 @@ sign-off's capacitance scale on engine-route-12's routes and signs off with
 ``bp_slice_route/record.rst`` and ``bp_engine_route/record.rst``; the
 excerpts, pictures, sign-off summaries and own checks in ``runs/`` now come
 from slice-route-5 and engine-route-13.
+``make signoff`` from a fresh clone of ``56a8e8a`` rebuilt slice-route-5 and
+engine-route-13 to the same stage databases and figures, passed every own
+check, and ``make release`` passed at both levels (release-56a8e8a, in
+``release/record.rst``).

@@ -174,3 +174,40 @@ in 451 s:
 ``bp_slice.txt``, ``bp_engine.txt`` and ``own_checks.txt`` beside this file
 now come from this run and its ``make release``; release 1.0's figures
 above are the same.
+
+``make signoff`` on commit ``56a8e8a``
+--------------------------------------
+
+``make signoff`` ran from a fresh clone of commit ``56a8e8a`` with an empty
+build folder, from 10:54 to 13:44 UTC on 25 December 2026, 170 minutes
+(10,188 s). The machine was shared with the build of slice-route-5 and
+engine-route-13 and their sign-off runs for most of that time, so the time
+is not that of an idle machine. The clone lay outside the project's work
+area, so ``lock`` was not applicable in its two sign-off runs. The make
+ended with exit status 0:
+
+::
+
+  SIGNOFF PASS bp_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS bp_engine: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  rule report: PASS
+  rule report: PASS
+  ir sum: PASS
+  PASS 20 chains, 13570 flops, every pattern out unchanged
+
+Every stage database from the floorplan on has the digest of slice-route-5's
+and engine-route-13's, and every sign-off figure equals theirs. Every own
+check passed, the two rule reports among them (0 of 187 and 0 of 596 trunk
+nets at fault).
+
+``make release`` then ran from a second checkout of the same commit under
+the project's work area, on the same build folder, once both sign-off runs
+had ended. It passed at both levels in 895 s, with ``lock`` compared:
+
+::
+
+  SIGNOFF PASS bp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+``bp_slice.txt``, ``bp_engine.txt`` and ``own_checks.txt`` beside this file
+now come from this run and its ``make release``.
