@@ -90,13 +90,17 @@ the top, 0.6 ns flat; the reason is in the specification's Budgets table
 and in [runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst).
 
 CI runs in two lanes side by side within the machine's 15 cores since commit
-`e446140`: `make ci` from a fresh clone of `ce327c0` with an empty home
-folder took 731 s, against the 20-minute aim, with a 4-thread layout run of
-this project beside it (573 s and 513 s in earlier runs; 1,192 s on an idle
-machine before the two lanes).
+`e446140`. `make ci` from a fresh clone of `7d3081d` with an empty home
+folder took 817 s on an otherwise idle machine, against the 20-minute aim,
+and 731 s from a fresh clone of `ce327c0` with a 4-thread layout run of this
+project beside it (1,192 s on an idle machine before the two lanes).
 
 RTL freeze is declared at commit `d4df49f`, the RTL that both levels were
 built from.
+
+The figures below come from slice-route-5 and engine-route-13, the layouts
+that commit `56a8e8a` builds, as measured by the sign-off runs and own checks
+named in each row ([runs/runs.rst](runs/runs.rst)).
 
 <img src="runs/bp_slice_route/layout.png" width="480" alt="routed bp_slice">
 
