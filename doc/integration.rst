@@ -45,10 +45,9 @@ partitions and the SRAMs.
        over the whole outline. The band script of the flow then opens the
        reserved Metal5 bands, removes the TopMetal1 obstruction so that the
        supply pins stand alone on that layer, and clips the obstructions
-       to the outline. The pins are not clipped. Signal pins straddle the
-       edge by 0.36 um (``clk`` by 0.5 um) as the pin placer puts them, and
-       the TopMetal1 supply pins reach up to 0.63 um past the south and
-       north edges (engine-route-13).
+       to the outline. Every pin lies inside the outline and touches its
+       edge, and the abstract read-back fails on any shape that crosses
+       it.
    * - Timing
      - ``bp_engine_slow.lib``, ``bp_engine_typ.lib``,
        ``bp_engine_fast.lib``
@@ -423,7 +422,7 @@ flow repair their wires for slew and capacitance. The timing views hold them
 low.
 
 The partitions' ports are internal and registered on both sides. A
-partition's inputs are constrained to hold with their data 0.25 ns ahead of
+partition's inputs are constrained to hold with their data 0.35 ns ahead of
 its registers' mean clock arrival, the top's skew share, because the top
 times each partition by its timing view, which carries the partition's clock
 latency without the top's derate. This budget changes none of the block's

@@ -301,7 +301,13 @@ the centre column.
 Partition
 ~~~~~~~~~
 
-A partition is a rectangle 243 rows (918.54 um) high. Its two tile SRAMs
+A partition is a rectangle 243 rows (918.54 um) high. Its core leaves half
+a row at the south and north edges and holds 242 rows, so that no cell rail,
+grid rail or via stack reaches past the outline, and the rows still map onto
+themselves under MX. The top's core leaves a whole row at the south and
+north edges of the die, so that its rows in the channels stay on the
+partitions' row grid. Every pin and supply strap of both levels lies inside
+the outline and touches its edge. Its two tile SRAMs
 lie side by side along its outer long edge with their pins, which are all on
 one long edge of the macro, facing the logic. Lane 0 sits under SRAM 0 and
 lane 1 under SRAM 1, the window buffer between them, and the fetch unit and
@@ -350,7 +356,15 @@ time, and only tighten it:
 - The Metal5 bands above are routing obstructions for block signals, and
   the LEF abstracts leave them open.
 - Clock trunk nets, from the root to the last trunk buffer, take a rule of
-  double width and double spacing on Metal4 and Metal5.
+  double width and double spacing on Metal4 and Metal5. A trunk buffer is
+  taken as any clock buffer, inverter or clock gate whose loads all pass the
+  clock on, so the rule covers the hand-built trunk from the clock pin to
+  the tree roots and every level of the tree above its last buffers,
+  balancing chains included, and leaves out every net that reaches a
+  register, a macro or a partition's clock pin. This reading is wider than
+  the hand-built trunk alone (23 of 596 nets at the top in engine-route-13)
+  and so only tightens the rule. The count follows the tree builder's
+  balancing and is not a fixed figure of the design.
 - Scan flops and every cell with four or more inputs, found from the
   Liberty, get one site of placement padding on each side.
 
@@ -427,8 +441,9 @@ Budgets
    * - Partition ports
      - Registered on both sides, 60% of the period to the top and 40%
        inside the partition. A partition's inputs hold with their data
-       0.25 ns ahead of its registers' mean clock arrival, so that a top
-       register may lead them by 0.25 ns; flat timing checks every path
+       0.35 ns ahead of its registers' mean clock arrival, the top's skew
+       share, so that a top register may lead them by that much; flat
+       timing checks every path
        into a partition at each corner and mode. The partition's
        timing view carries its clock latency without the top's derate and at
        an ideal clock edge, and flat timing showed 0.09 ns more hold at an

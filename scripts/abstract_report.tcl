@@ -1,8 +1,11 @@
 source $::env(RULES_DIR)/rules_metal5_bands.tcl
 
+# files by their path in the checkout
+set root [pwd]/
+
 foreach file [list $::env(ABSTRACT_ODB) $::env(ABSTRACT_LEF)] {
   if { ![file exists $file] } {
-    puts "ERROR no file $file"
+    puts "ERROR no file [string map [list $root {}] $file]"
     exit 2
   }
 }
@@ -14,7 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set level [$block getName]
 set failures 0
-puts "abstract report of $level from $::env(ABSTRACT_LEF)"
+puts "abstract report of $level from [string map [list $root {}] $::env(ABSTRACT_LEF)]"
 
 proc verdict { ok text } {
   if { $ok } {
@@ -125,7 +128,7 @@ foreach lib [$db getLibs] {
   }
 }
 if { $master == "NULL" } {
-  puts "ERROR no macro $level in $::env(ABSTRACT_LEF)"
+  puts "ERROR no macro $level in [string map [list $root {}] $::env(ABSTRACT_LEF)]"
   exit 2
 }
 
@@ -136,6 +139,25 @@ set height [$master getHeight]
 lassign [$master getOrigin] origin_x origin_y
 verdict [expr { $width == $die_right - $die_left && $height == $die_top - $die_bottom && $origin_x == 0 && $origin_y == 0 }] \
   "abstract [microns $width] x [microns $height] um from 0 0, the die's outline"
+
+# shapes within the outline
+set outside {}
+foreach box [$master getObstructions] {
+  if { ![inside [box_of $box] [list 0 0 $width $height]] } {
+    lappend outside "obstruction on [[$box getTechLayer] getName] at [box_text [box_of $box]]"
+  }
+}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { ![inside [box_of $box] [list 0 0 $width $height]] } {
+        lappend outside "[$mterm getName] at [box_text [box_of $box]]"
+      }
+    }
+  }
+}
+verdict [expr { ![llength $outside] }] \
+  "every pin and obstruction shape inside the outline[expr { [llength $outside] ? ", [llength $outside] across it: [some $outside]" : "" }]"
 
 # pins against the ports
 set ports [lsort [lmap bterm [$block getBTerms] { $bterm getName }]]

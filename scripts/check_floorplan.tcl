@@ -45,8 +45,13 @@ set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWi
 # settings
 verdict [expr { [setting MAX_ROUTING_LAYER] == "Metal5" }] "MAX_ROUTING_LAYER is Metal5 ([setting MAX_ROUTING_LAYER])"
 verdict [expr { [setting SLICE_SRAM_ORIENT] == "R0" }] "tile memories set to R0 ([setting SLICE_SRAM_ORIENT])"
-verdict [expr { [setting DIE_AREA] == [setting CORE_AREA] && [lrange [setting DIE_AREA] 0 1] == {0 0} }] \
-  "die equals core from the origin ([setting DIE_AREA] / [setting CORE_AREA])"
+set die_setting [setting DIE_AREA]
+set core_setting [setting CORE_AREA]
+set margin [expr { $row_height / 2 }]
+verdict [expr { [llength $die_setting] == 4 && [llength $core_setting] == 4 && [lrange $die_setting 0 1] == {0 0} &&
+  [near [lindex $core_setting 0] 0] && [near [lindex $core_setting 1] $margin] &&
+  [near [lindex $core_setting 2] [lindex $die_setting 2]] && [near [lindex $core_setting 3] [expr { [lindex $die_setting 3] - $margin }]] }] \
+  "core is the die from the origin less half a row at the south and north edges ($die_setting / $core_setting)"
 verdict [near [setting SLICE_HEIGHT] [expr { 243 * $row_height }]] "height is 243 rows ([setting SLICE_HEIGHT] um)"
 set pitches [expr { [setting SLICE_WIDTH] / [setting SLICE_STRAP_PITCH] }]
 set sites [expr { [setting SLICE_WIDTH] / $site_width }]
@@ -54,9 +59,12 @@ verdict [expr { [near $pitches [expr { round($pitches) }]] && [near $sites [expr
   "width is whole strap pitches and sites ([setting SLICE_WIDTH] um, $pitches pitches)"
 
 # outline
-verdict [expr { [$die xMin] == [$core xMin] && [$die yMin] == [$core yMin] && [$die xMax] == [$core xMax] && [$die yMax] == [$core yMax] }] \
-  "die equals core in the database"
+set margin_dbu [ord::microns_to_dbu $margin]
+verdict [expr { [$die xMin] == [$core xMin] && [$core yMin] - [$die yMin] == $margin_dbu && [$die xMax] == [$core xMax] && [$die yMax] - [$core yMax] == $margin_dbu }] \
+  "core is the die less half a row at the south and north edges in the database"
 verdict [near [ord::dbu_to_microns [$die dy]] [expr { 243 * $row_height }]] "database height is 243 rows"
+set row_count [llength [lsort -unique [lmap row [$block getRows] { set y [[$row getBBox] yMin] }]]]
+verdict [expr { $row_count == 242 }] "242 rows of cells ($row_count)"
 
 # utilization
 set core_area [expr { [$core dx] / double($dbu) * [$core dy] / $dbu }]

@@ -11,9 +11,20 @@ proc stop { text } {
   exit 2
 }
 
+# paths relative to the checkout, installed files by their variable
+set checkout [file dirname [file dirname [file join [pwd] [info script]]]]
+proc display_path { path } {
+  foreach { prefix name } [list $::checkout "" [setting FLOW_HOME] {$FLOW_HOME/} [setting PDK_ROOT] {$PDK_ROOT/}] {
+    if { $prefix != "" && [string first $prefix/ $path] == 0 } {
+      return $name[string range $path [string length $prefix/] end]
+    }
+  }
+  return $path
+}
+
 proc need_file { path } {
   if { ![file exists $path] } {
-    stop "no file $path"
+    stop "no file [display_path $path]"
   }
 }
 
@@ -72,7 +83,7 @@ foreach lib [setting CLOCK_LIBS] {
 if { [setting CLOCK_ODB] != "" } {
   need_file [setting CLOCK_ODB]
   read_db [setting CLOCK_ODB]
-  set source [setting CLOCK_ODB]
+  set source [display_path [setting CLOCK_ODB]]
   set block [ord::get_db_block]
 
   # the sign-off extracts under plain slashes once any name holds one, so escaped slashes are renamed alike
@@ -90,18 +101,18 @@ if { [setting CLOCK_ODB] != "" } {
     read_verilog $netlist
   }
   link_design [setting CLOCK_TOP]
-  set source [setting CLOCK_NETLISTS]
+  set source [lmap netlist [setting CLOCK_NETLISTS] { display_path $netlist }]
 }
 puts "clock report of [get_name [sta::top_instance]] at the $corner corner from $source"
 
 # parasitics, every driver annotated
 read_parasitics [setting CLOCK_SPEF]
-puts "parasitics [setting CLOCK_SPEF]"
+puts "parasitics [display_path [setting CLOCK_SPEF]]"
 foreach instance [setting CLOCK_PARTITIONS] {
   read_parasitics [setting CLOCK_PARTITION_SPEF] $instance
 }
 if { [llength [setting CLOCK_PARTITIONS]] } {
-  puts "parasitics of [setting CLOCK_PARTITIONS] [setting CLOCK_PARTITION_SPEF]"
+  puts "parasitics of [setting CLOCK_PARTITIONS] [display_path [setting CLOCK_PARTITION_SPEF]]"
 }
 set unannotated [unannotated_drivers]
 if { [llength $unannotated] } {

@@ -1,7 +1,10 @@
 source $::env(RULES_DIR)/rules_metal5_bands.tcl
 
+# files by their path in the checkout
+set root [pwd]/
+
 if { ![file exists $::env(OUTLINE_ODB)] } {
-  puts "ERROR no database $::env(OUTLINE_ODB)"
+  puts "ERROR no database [string map [list $root {}] $::env(OUTLINE_ODB)]"
   exit 2
 }
 read_db $::env(OUTLINE_ODB)
@@ -9,7 +12,7 @@ read_db $::env(OUTLINE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
-puts "outline report of [$block getName] from $::env(OUTLINE_ODB)"
+puts "outline report of [$block getName] from [string map [list $root {}] $::env(OUTLINE_ODB)]"
 
 proc verdict { ok text } {
   if { $ok } {
@@ -62,6 +65,45 @@ if { $cells == 0 } {
   puts "ERROR no standard cell in the database"
   exit 2
 }
+
+# pins, supply wiring and cells within the outline, cells by their pin shapes (the supply rails among them)
+proc outside_die { box } {
+  lassign $box x_low y_low x_high y_high
+  return [expr { $x_low < $::die_left || $y_low < $::die_bottom || $x_high > $::die_right || $y_high > $::die_top }]
+}
+set across {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [outside_die [box_of $box]] } {
+        lappend across "pin [$bterm getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [outside_die [box_of $box]] } {
+        lappend across "[$net getName] wire"
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [outside_die [box_of [$inst getBBox]]] } {
+    lappend across "[$inst getName]"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [outside_die [box_of [$iterm getBBox]]] } {
+      lappend across "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set names [lsort -unique $across]
+verdict [expr { ![llength $across] }] \
+  "every pin, supply wire and cell inside the outline[expr { [llength $across] ? ", [llength $across] shapes across it: [join [lrange $names 0 4] {, }][expr { [llength $names] > 5 ? " and [expr { [llength $names] - 5 }] more" : "" }]" : "" }]"
 
 if { $::env(OUTLINE_LEVEL) == "partition" } {
   verdict [expr { $utilization >= 45.0 && $utilization <= 50.5 }] \

@@ -12,7 +12,7 @@ LAYOUT_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: rules-slice rules-engine rules-bad clock-slice clock-engine clock-flat clock-bad
 .PHONY: outline-slice outline-engine outline-bad flat-timing flat-timing-bad ir-sum ir-sum-bad own-layout-bad
-.PHONY: abstract-bad abstract-bad-band abstract-bad-edge
+.PHONY: abstract-bad abstract-bad-band abstract-bad-edge abstract-bad-outside
 
 # final databases of both levels, and their sign-off runs
 LAYOUT_SLICE_RESULTS := $(LAYOUT_ROOT)/build/flow/bp_slice/results/ihp-sg13g2/bp_slice/base
@@ -197,7 +197,8 @@ outline-bad:
 	@$(call layout_expect,$(LAYOUT_COMMAND),$(LAYOUT_LOG),$(LAYOUT_CODES),$(LAYOUT_LINE),$(LAYOUT_FILE),$(LAYOUT_EXPECT))
 
 # the partition's abstract with a Metal5 obstruction across its third band, which must fail on that band, and
-# with its clock pin mirrored onto the west edge, which must fail on that pin
+# with its clock pin mirrored onto the west edge, which must fail on that pin, and with the clock pin taken
+# across the outline, which must fail on that shape
 ABSTRACT_BAD := $(LAYOUT_WORK)/abstract_bad
 abstract-bad-band: ABSTRACT_OPTIONS = --tech-lef $(LAYOUT_FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --band 3
 abstract-bad-band: LAYOUT_LINE = ^FAIL  [0-9]* Metal5 bands open.* blocked: band 3 (
@@ -205,18 +206,21 @@ abstract-bad-band: LAYOUT_EXPECT = abstract report rejected the obstruction acro
 abstract-bad-edge: ABSTRACT_OPTIONS = --pin clk
 abstract-bad-edge: LAYOUT_LINE = ^FAIL  .* signal pins on the east edge.* astray: clk at [0-9. ]* on west edge$$
 abstract-bad-edge: LAYOUT_EXPECT = abstract report rejected the clock pin on the west edge
-abstract-bad-band abstract-bad-edge: LAYOUT_COMMAND = \
+abstract-bad-outside: ABSTRACT_OPTIONS = --pin clk
+abstract-bad-outside: LAYOUT_LINE = ^FAIL  every pin and obstruction shape inside the outline, 1 across it: clk at
+abstract-bad-outside: LAYOUT_EXPECT = abstract report rejected the clock pin across the outline
+abstract-bad-band abstract-bad-edge abstract-bad-outside: LAYOUT_COMMAND = \
   $(call layout_abstract,$(LAYOUT_SLICE_ODB),$(ABSTRACT_BAD)/bp_slice_$(@:abstract-bad-%=%).lef,partition)
-abstract-bad-band abstract-bad-edge: LAYOUT_LOG = $(ABSTRACT_BAD)/$(@:abstract-bad-%=%).log
-abstract-bad-band abstract-bad-edge: LAYOUT_CODES = 1
-abstract-bad-band abstract-bad-edge: LAYOUT_FILE = $(LAYOUT_LOG)
+abstract-bad-band abstract-bad-edge abstract-bad-outside: LAYOUT_LOG = $(ABSTRACT_BAD)/$(@:abstract-bad-%=%).log
+abstract-bad-band abstract-bad-edge abstract-bad-outside: LAYOUT_CODES = 1
+abstract-bad-band abstract-bad-edge abstract-bad-outside: LAYOUT_FILE = $(LAYOUT_LOG)
 
-abstract-bad-band abstract-bad-edge: abstract-bad-%:
+abstract-bad-band abstract-bad-edge abstract-bad-outside: abstract-bad-%:
 	mkdir -p $(ABSTRACT_BAD)
 	python3 $(LAYOUT_CASES)/bad_abstract.py $* $(LAYOUT_SLICE_LEF) $(ABSTRACT_BAD)/bp_slice_$*.lef $(ABSTRACT_OPTIONS)
 	@$(call layout_expect,$(LAYOUT_COMMAND),$(LAYOUT_LOG),$(LAYOUT_CODES),$(LAYOUT_LINE),$(LAYOUT_FILE),$(LAYOUT_EXPECT))
 
-abstract-bad: abstract-bad-band abstract-bad-edge
+abstract-bad: abstract-bad-band abstract-bad-edge abstract-bad-outside
 
 # reports whose VDD drops add up to 3.1%, which must fail on VDD
 ir-sum-bad: LAYOUT_COMMAND = python3 $(LAYOUT_SCRIPTS)/ir_sum.py --partition $(LAYOUT_CASES)/ir/bp_slice.json \

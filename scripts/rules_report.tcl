@@ -1,3 +1,12 @@
+# paths relative to the checkout
+set checkout [file dirname [file dirname [file join [pwd] [info script]]]]
+proc display_path { path } {
+  if { [string first $::checkout/ $path] == 0 } {
+    return [string range $path [string length $::checkout/] end]
+  }
+  return $path
+}
+
 source $::env(RULES_DIR)/rules_metal5_bands.tcl
 source $::env(RULES_DIR)/rules_trunk_ndr.tcl
 
@@ -5,7 +14,7 @@ foreach lib $::env(RULES_LIBS) {
   read_liberty $lib
 }
 if { ![file exists $::env(RULES_ODB)] } {
-  puts "ERROR no database $::env(RULES_ODB)"
+  puts "ERROR no database [display_path $::env(RULES_ODB)]"
   exit 2
 }
 read_db $::env(RULES_ODB)
@@ -16,7 +25,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set unjudged {}
-puts "rule report of [$block getName] from $::env(RULES_ODB)"
+puts "rule report of [$block getName] from [display_path $::env(RULES_ODB)]"
 
 proc microns { value } {
   return [format %.3f [expr { $value / double($::dbu) }]]

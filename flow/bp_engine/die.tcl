@@ -60,7 +60,8 @@ set ::engine(die_height) [expr {2 * $slice_height + $channel}]
 set ::engine(column_low) $slice_width
 set ::engine(column_high) $::engine(east_origin)
 
-# a block's die and core coincide
+# the core leaves a row at the south and north edges, so that no rail or via crosses the outline and the rows
+# stay on the partitions' row grid in the channels
 set ::env(DIE_AREA) "0 0 $::engine(die_width) $::engine(die_height)"
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(CORE_AREA) "0 $row_height $::engine(die_width) [expr {$::engine(die_height) - $row_height}]"
 utl::report "die $::env(DIE_AREA), channel $channel, centre column [expr {$::engine(column_high) - $::engine(column_low)}]"

@@ -17,7 +17,8 @@ set_io_pin_constraint -pin_names [port_names {vox_*}] -region right:$mouth_low-$
 
 # clock in the middle of the centre column's south edge, the rest of the south ports either side of it
 set column_centre [expr {round(($::engine(column_low) + $::engine(column_high)) / 2 / 0.48) * 0.48}]
-place_pin -pin_name clk -layer Metal2 -location "$column_centre 0" -pin_size {0.2 1.0}
+# a pin is placed by its centre, so it stands half its length above the edge to lie inside the outline
+place_pin -pin_name clk -layer Metal2 -location "$column_centre 0.5" -pin_size {0.2 1.0}
 set south_low [expr {$::engine(column_low) + 40}]
 set south_high [expr {$::engine(column_high) - 40}]
 set_io_pin_constraint -pin_names [port_names {s_axi_* rst_n axi_rst_n axi_clk_en scan_en test_mode scan_in* scan_out*}] \

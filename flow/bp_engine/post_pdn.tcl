@@ -62,6 +62,10 @@ foreach strap [dict keys $straps] {
 }
 utl::report "partition straps joined: [dict size $straps]"
 
+# straps to the south and north edges
+source $::env(RULES_DIR)/supply_outline.tcl
+utl::report "TopMetal1 straps taken to the outline: [supply_straps_to_outline TopMetal1]"
+
 # supply pins on TopMetal1 only, on the strap tracks
 # pdngen also makes pins of the Metal1 rails that end on the die's edge in the channels, some of them in the
 # same pin as TopMetal1 straps, and of the short TopMetal1 straps that it adds beside the row-store macros,
@@ -79,7 +83,8 @@ foreach net {VDD VSS} {
       } elseif {![dict exists $pattern $net [$box getDX] [expr {[$box xMin] % $pitch}]]} {
         incr off_track
       } else {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign [supply_strap_span [$box yMin] [$box yMax]] y_low y_high
+        lappend boxes [list [$box xMin] $y_low [$box xMax] $y_high]
       }
     }
     odb::dbBPin_destroy $bpin
@@ -99,6 +104,8 @@ rail_bridges_build
 metal5_bands_obstruct
 
 # grid checks
+set outside [supply_outside_outline]
+if {$outside > 0} { error "$outside supply shapes cross the outline" }
 if {[metal5_bands_check] > 0} { error "the power grid enters the reserved Metal5 bands" }
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -80,6 +80,6 @@ for {set i [expr {[llength $slots] - 1}]} {$i >= 0} {incr i -1} {
   set limit [expr {$x - $pitch}]
 }
 foreach entry $wanted x $slots {
-  place_pin -pin_name [lindex $entry 1] -layer Metal2 -location [list [ord::dbu_to_microns $x] 0] -pin_size {0.2 0.72}
+  place_pin -pin_name [lindex $entry 1] -layer Metal2 -location [list [ord::dbu_to_microns $x] 0.36] -pin_size {0.2 0.72}
 }
 utl::report "south ports placed: [llength $slots], from x [ord::dbu_to_microns [lindex $slots 0]] to [ord::dbu_to_microns [lindex $slots end]] um"

@@ -38,7 +38,9 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# rows from the origin, no core margin, 243 rows of 3.78 um so the Metal5 bands mirror onto themselves
+# the outline is 243 rows of 3.78 um, so the Metal5 bands mirror onto themselves. the core leaves half a row
+# at the south and north edges and holds 242 rows, so that no cell's supply rail, grid rail or via crosses the
+# outline, and the rows still map onto themselves under MX.
 # the width is whole TopMetal1 strap pitches for 50% utilization. At TILE 32 the partition placed
 # 415,236 um2 of cells with scan next to 301,300 um2 of SRAM. At TILE 24 synthesis gives 0.879 times
 # the standard-cell area of TILE 32, so about 365,000 um2 placed and 385,000 um2 with the clock tree and
@@ -47,7 +49,7 @@ export SLICE_STRAP_PITCH = 72.96
 export SLICE_WIDTH = 1532.16
 export SLICE_HEIGHT = 918.54
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
-export CORE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = 0 1.89 $(SLICE_WIDTH) 916.65
 export MAKE_TRACKS = $(RULES_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(RULES_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/post_floorplan.tcl

@@ -1,9 +1,13 @@
 source $::env(RULES_DIR)/rules_metal5_bands.tcl
 source $::env(RULES_DIR)/rail_bridges.tcl
+source $::env(RULES_DIR)/supply_outline.tcl
 
 # rails under the bands
 rail_bridges_build
 metal5_bands_obstruct
+
+# straps to the south and north edges
+utl::info FLW 953 "TopMetal1 straps taken to the outline: [supply_straps_to_outline TopMetal1]"
 
 # supply pins on TopMetal1 only
 # pdngen also makes pins of the Metal1 rails and Metal5 straps that end on the die edge, and the top connects over TopMetal1
@@ -15,7 +19,8 @@ foreach net {VDD VSS} {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if { [[$box getTechLayer] getName] == "TopMetal1" } {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign [supply_strap_span [$box yMin] [$box yMax]] y_low y_high
+        lappend boxes [list [$box xMin] $y_low [$box xMax] $y_high]
       }
     }
     odb::dbBPin_destroy $bpin
@@ -29,6 +34,10 @@ foreach net {VDD VSS} {
 }
 
 # grid checks
+set outside [supply_outside_outline]
+if { $outside > 0 } {
+  utl::error FLW 954 "$outside supply shapes cross the outline"
+}
 if { [metal5_bands_check] > 0 } {
   utl::error FLW 951 "the power grid enters the reserved Metal5 bands"
 }

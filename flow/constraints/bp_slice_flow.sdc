@@ -21,9 +21,10 @@ set outside [at_mean_arrival clk]
 set port_delay [expr {0.6 * $clk_period}]
 
 # hold budget of the inputs
-# the top's registers launch up to the top's skew share (0.25 ns) ahead of the partition's mean arrival, and the
+# the top's registers launch up to the top's skew share (0.35 ns) ahead of the partition's mean arrival, and the
 # timing view carries the partition's clock latency without the top's derate, so inputs hold with that lead
-set input_hold -0.25
+set top_skew_share 0.35
+set input_hold [expr {-$top_skew_share}]
 
 # reset
 set_input_delay {*}$outside -max $port_delay [get_ports rst_n]

@@ -47,9 +47,12 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-# the level goes on unchanged unless its extraction misses a sign-off limit. in its first form every repair
-# rerouted the trunk nets, which moved clock arrivals by tens of picoseconds: on engine-route-10, 4 cells added
-# or resized at the margins below took the top's hold at sign-off from +0.022 ns to -0.015 ns.
+# the level goes on unchanged unless its extraction misses a sign-off limit or the hold margin. in its first
+# form every repair rerouted the trunk nets, which moved clock arrivals by tens of picoseconds: on
+# engine-route-10, 4 cells added or resized at the margins below took the top's hold at sign-off from +0.022 ns
+# to -0.015 ns.
+set ::eco_hold_margin 0.05
+set ::eco_setup_margin 0.03
 foreach port $::eco_case_ports {
   unset_case_analysis [get_ports $port]
 }
@@ -62,8 +65,8 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 utl::report "before the repair: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
   slew violators $slew, capacitance violators $capacitance"
-if { $setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 } {
-  utl::report "no sign-off limit missed on the extraction, so the routed level goes on unchanged"
+if { $setup >= 0 && $hold >= $::eco_hold_margin && $slew == 0 && $capacitance == 0 } {
+  utl::report "no sign-off limit or hold margin missed on the extraction, so the routed level goes on unchanged"
   return
 }
 
@@ -195,8 +198,73 @@ utl::report "drivers buffered halfway: $buffered of [llength $drivers]"
 # port drove 0.20 pF with a 1.28 ns slew in engine-eco-4)
 # the nets that the repair makes are estimated from placement until they are routed, so setup aims a little
 # past zero
-repair_timing -setup -setup_margin 0.03 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+
+# hold cells at the registers
+# the resizer puts its hold cell on the first driver of the path, for a stream input the port, and so halfway
+# along the 1.5 mm wire to the skid registers. there the cell cost about 1.9 ns of setup at the slow corner and
+# was taken out again, after which the port net was read at its placement estimate, twice its extracted
+# capacitance, and hold looked met (engine-route-13: five endpoints under the margin, sign-off +0.004 ns). so
+# each endpoint under the margin gets the smallest delay cell that covers its miss, beside its register. a cell
+# is judged by the extraction's slack plus its own delay, or by the slack timed after it if that is less, since
+# the net that feeds it is read at its estimate once its loads change.
+set ::eco_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc eco_hold_cell { pin hold setup } {
+  set register [sta::sta_to_db_inst [$pin instance]]
+  lassign [$register getLocation] x y
+  insert_buffer -buffer_cell [lindex $::eco_hold_cells 0] -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold -net_name eco_hold_net
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if { [get_property $other direction] eq "output" } {
+      set cell [$other instance]
+    }
+  }
+  set name [get_full_name $cell]
+  set chosen ""
+  foreach master $::eco_hold_cells {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    set arc [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/X]]
+    set slow [expr { max([get_property $arc delay_max_rise], [get_property $arc delay_max_fall]) }]
+    if { $setup - $slow < $::eco_setup_margin } {
+      break
+    }
+    set chosen $master
+    set fast [expr { min([get_property $arc delay_min_rise], [get_property $arc delay_min_fall]) }]
+    set after [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+    if { min($hold + $fast, $after) >= $::eco_hold_margin } {
+      break
+    }
+  }
+  if { $chosen eq "" } {
+    remove_buffers [list $cell]
+    return 0
+  }
+  replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+  utl::report "$chosen before [get_full_name $pin]: hold [format %.3f $hold] ns plus [format %.3f $fast] ns\
+    (timed [format %.3f $after] ns), setup [format %.3f $setup] ns"
+  return 1
+}
+
+# the second search frees the paths of the first, so the endpoints are read out before it
+set misses {}
+set ends [find_timing_paths -path_delay min -slack_max $::eco_hold_margin -group_path_count 100000 \
+  -endpoint_path_count 1]
+foreach end $ends {
+  set pin [get_property $end endpoint]
+  if { ![$pin is_top_level_port] && [$end check_role] eq "hold" } {
+    lappend misses [list $pin [get_property $end slack]]
+  }
+}
+set held 0
+foreach miss $misses {
+  lassign $miss pin hold
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+  incr held [eco_hold_cell $pin $hold $setup]
+}
+utl::report "hold cells beside the registers: $held of [llength $misses]"
+
+repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 eco_repair_design
 
 # new and resized cells

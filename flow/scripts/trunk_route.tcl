@@ -1,20 +1,4 @@
-# Clock trunk routed on its own layers, and held there while every other net is routed
-#
-# The rule report counts trunk nets with wires off Metal4 and Metal5. With every layer open, the detailed router
-# joins trunk cells a few microns apart by a direct Metal3 wire, in its first pass and again in its repair
-# iterations, whatever guides and costs the trunk nets carry; it keeps the layer range of its first run in a
-# session; and it reads a routed net with a non-default rule back from the database at the default width. So
-# the trunk is routed in three steps:
-#   1. at the end of global routing, trunk_route_apart routes the trunk nets alone, in a session of its own
-#      (the global routing session has run the router's pin access with every layer), with Metal4 and Metal5 as
-#      the only routing layers (the pins are reached by via stacks) and diodes where a trunk net breaks an
-#      antenna limit, and puts the wires and diodes into the global routing database;
-#   2. before detailed routing, trunk_hold writes the trunk wires to a file, op for op, and turns them into
-#      special wiring, which the router keeps as it is, at its real widths, while it routes every other net;
-#   3. after detailed routing, trunk_release removes the special wiring and writes the saved wires back.
-# Needs rules_trunk_ndr.tcl (the rule's name and layers) and the flow's MIN_ and MAX_ROUTING_LAYER.
-
-# the trunk nets, as the nets that carry the trunk rule
+# nets on the trunk rule
 proc trunk_route_nets { } {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -26,8 +10,7 @@ proc trunk_route_nets { } {
   return $nets
 }
 
-# trunk nets with a wire off the rule's layers over the rule report's 5 um pin-access allowance, for the log;
-# the rule report itself is the judge
+# trunk nets off their layers, for the log
 proc trunk_route_faults { } {
   set limit [ord::microns_to_dbu 5.0]
   set faults 0
@@ -70,10 +53,7 @@ proc trunk_route_report { stage } {
   return $faults
 }
 
-# ---------------------------------------------------------------------------------------------------------
-# step 1: the trunk routed alone
-
-# pins of the given nets that break an antenna limit, from check_antennas' report, as {net inst/pin} pairs
+# trunk pins over an antenna limit
 proc trunk_route_antenna_pins { names report } {
   check_antennas -report_file $report
   set pins {}
@@ -96,9 +76,9 @@ proc trunk_route_antenna_pins { names report } {
   return $pins
 }
 
-# a diode beside each trunk pin that breaks an antenna limit, legalized with every other cell held where it is,
-# and the nets that got one routed again. the flow's repair_antennas works from the global routes in this
-# session, which put a 190-sink trunk net under the limit that its detailed route breaks.
+# trunk antenna diodes
+# placed from check_antennas on the detailed routes, since repair_antennas works from the global routes here,
+# which put a 190-sink trunk net under the limit that its detailed route breaks
 proc trunk_route_antennas { report rounds } {
   set block [ord::get_db_block]
   set names {}
@@ -160,12 +140,14 @@ proc trunk_route_antennas { report rounds } {
   return $added
 }
 
-# the trunk nets routed alone on the rule's layers, in a session of its own (trunk_route_run.tcl). every other
-# net's guides are set aside for the pass and put back after it. the wires go to wires_file and the diodes,
-# as name, master, location, orientation and net, to diodes_file.
+# the trunk is routed alone on Metal4 and Metal5, in a session of its own. with every layer open, the detailed
+# router joins trunk cells a few microns apart by a direct Metal3 wire whatever guides and costs the nets carry,
+# and it keeps the layer range of its first run in a session.
 proc trunk_route_alone { wires_file diodes_file } {
   set block [ord::get_db_block]
   set trunk [trunk_route_nets]
+
+  # other nets' guides set aside
   set saved {}
   foreach net [$block getNets] {
     if { $net in $trunk } {
@@ -182,6 +164,8 @@ proc trunk_route_alone { wires_file diodes_file } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_1_trunk_drc.rpt -verbose 1
   set diodes [trunk_route_antennas $::env(REPORTS_DIR)/5_1_trunk_antennas.log 3]
   set violations [detailed_route_num_drvs]
+
+  # guides put back
   foreach entry $saved {
     lassign $entry net layer via_layer box congested term jumper
     set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
@@ -208,8 +192,7 @@ proc trunk_route_alone { wires_file diodes_file } {
   close $ch
 }
 
-# step 1 from the global routing session: the pass runs in a session of its own on this session's database,
-# and its diodes and wires are put into this one
+# trunk routed apart
 proc trunk_route_apart { } {
   set block [ord::get_db_block]
   set ::env(TRUNK_ODB) $::env(RESULTS_DIR)/5_1_trunk_in.odb
@@ -246,16 +229,12 @@ proc trunk_route_apart { } {
   }
 }
 
-# ---------------------------------------------------------------------------------------------------------
-# steps 2 and 3: the trunk held as special wiring
-
-# the patch offsets of a wire, read from its raw data in the order that the decoder meets them (the decoder's
-# getRect is not reachable from Tcl)
+# patch offsets from the raw wire data
 proc trunk_hold_patches { wire } {
   set rects {}
   set n [$wire length]
   for { set i 0 } { $i < $n } { incr i } {
-    # WOP_RECT, with its four offsets in this and the next three entries
+    # WOP_RECT and its four offsets
     if { ([$wire getOpcode $i] & 0x1F) == 14 } {
       lappend rects [list [$wire getData $i] [$wire getData [expr { $i + 1 }]] \
         [$wire getData [expr { $i + 2 }]] [$wire getData [expr { $i + 3 }]]]
@@ -264,7 +243,7 @@ proc trunk_hold_patches { wire } {
   return $rects
 }
 
-# a routed wire as a list of ops, with names in place of objects
+# wire ops by name
 proc trunk_hold_ops { net } {
   set wire [$net getWire]
   if { $wire eq "NULL" } {
@@ -333,8 +312,7 @@ proc trunk_hold_ops { net } {
   return $ops
 }
 
-# the shapes of a routed wire: wires with their extensions and vias at their origins from the path iterator,
-# and the patches, which it does not give, at their offsets from the point before them
+# shapes of a routed wire
 proc trunk_hold_shapes { net ops } {
   set shapes {}
   set it [odb::dbWirePathItr]
@@ -357,6 +335,8 @@ proc trunk_hold_shapes { net ops } {
       }
     }
   }
+
+  # patches, missed by the path iterator
   set layer ""
   set x 0
   set y 0
@@ -386,9 +366,8 @@ proc trunk_hold_shapes { net ops } {
   return $shapes
 }
 
-# the trunk wires saved to a file and turned into special wiring. the router reads no guide of a special net
-# (it stops on one, DRT-0218) and keeps no access point for its pins (its writer stopped on a stale one), so
-# the held nets give both up; the detailed route of the rest does not need them.
+# the trunk is held as special wiring while the rest is routed: the detailed router reads a routed net with a
+# non-default rule back at the default width, and keeps special wiring as it is.
 proc trunk_hold { file } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -399,6 +378,9 @@ proc trunk_hold { file } {
     set ops [trunk_hold_ops $net]
     set shapes [trunk_hold_shapes $net $ops]
     odb::dbWire_destroy [$net getWire]
+
+    # guides and access points dropped: the router stops on a guide of a special net (DRT-0218), and its
+    # writer on a stale access point
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
@@ -411,7 +393,7 @@ proc trunk_hold { file } {
       switch -- [lindex $shape 0] {
         RECT {
           lassign $shape - layer x1 y1 x2 y2
-          # a shape type other than NONE, so that the router reads the box as it is, without end extensions
+          # a shape type other than NONE, so that the router reads the box without end extensions
           set direction [expr { ($x2 - $x1) >= ($y2 - $y1) ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL }]
           odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 STRIPE $direction
         }
@@ -429,7 +411,7 @@ proc trunk_hold { file } {
   utl::report "trunk nets held as special wiring: [llength $nets]"
 }
 
-# the routed wires of the given nets, op for op, to a file
+# wires saved op for op
 proc trunk_wires_write { nets file } {
   set ch [open $file w]
   puts $ch "# routed wires of the clock trunk nets, op for op, written by trunk_wires_write (trunk_route.tcl)"
@@ -439,7 +421,7 @@ proc trunk_wires_write { nets file } {
   close $ch
 }
 
-# the saved wires encoded again, op for op, in place of any special wiring or wire that the nets have
+# saved wires encoded again
 proc trunk_wires_load { file label } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -526,7 +508,7 @@ proc trunk_wires_load { file label } {
   return $count
 }
 
-# the special wiring removed and the saved wires written back
+# special wiring replaced by the saved wires
 proc trunk_release { file } {
   trunk_wires_load $file "released from special wiring"
   trunk_route_report "routing, after the hold"

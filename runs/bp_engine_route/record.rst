@@ -670,3 +670,64 @@ the same inputs at +0.046 ns.
 
 The excerpts, pictures and own checks in this folder come from
 engine-route-13 and slice-route-5.
+
+Trunk set of engine-route-13 against engine-route-11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk rule goes, at the clock tree stage, on every net found by a walk
+down from the ``clk`` pin that keeps each net whose loads all pass the
+clock on (buffers, inverters, clock gates and the tree builder's dummy
+loads). The rule report counts exactly the nets on the rule, and the trunk
+routing step routes exactly those. No script or query of the rule, the
+clock tree or the rule report differs between the commits that built
+engine-route-11 and engine-route-13.
+
+engine-route-11's clock tree stage was built again in a scratch work area
+from its commit, against slice-route-4's views, and its placement and
+clock tree databases came out with engine-route-11's recorded digests, so
+the comparison is against its real tree. Its log gives "529 clock nets on
+trunk_2w2s", and engine-route-13's database has 596. The same 596 names
+stand in engine-route-13's clock tree, global route and final databases, so
+no net joins after the tree is built, and the trunk antenna diodes add
+none.
+
+.. list-table:: Nets on the trunk rule by part of the tree
+   :header-rows: 1
+
+   * - Part
+     - engine-route-11
+     - engine-route-13
+   * - Hand-built trunk from the pin to the tree roots
+     - 24
+     - 23
+   * - Tree roots' outputs and the fanout split
+     - 12
+     - 12
+   * - Clock gate outputs
+     - 41
+     - 41
+   * - Tree builder's nets above the last buffers
+     - 368
+     - 373
+   * - Balancing chains below the roots
+     - 84
+     - 147
+   * - Total
+     - 529
+     - 596
+
+The 67 nets come from the balancing that the clock tree stage applies to
+meet its latency targets: 218 chain cells against 118. Of the 63 new chain
+nets, 32 feed tree leaf buffers, 23 upper tree buffers, 4 clock gates and 4
+registers. Six leaf nets that now drive only chain buffers joined as well.
+The partition's timing views changed between slice-route-4 and
+slice-route-5 (clock pin 6.1 fF against 4.8 fF, maximum clock tree path
+2.373 ns against 2.363 ns), which changed the top's placement repair and
+the balancing targets. Two scratch clock tree runs that crossed the
+placement and the views gave 546 and 592 nets, so both inputs move the
+count by tens of nets.
+
+The set keeps the specification's reading of the trunk as every net from
+the root to the last trunk buffer, where a trunk buffer is any clock cell
+whose loads all pass the clock on. The hand-built trunk alone is 23 nets.
+The wider set only tightens the rule.

@@ -32,6 +32,18 @@ def say(text=""):
     print(text, flush=True)
 
 
+# paths relative to the checkout, the kit's by $PDK_ROOT
+CHECKOUT = Path(os.path.abspath(__file__)).parents[2]
+
+
+def display_path(path):
+    text = os.path.abspath(path)
+    for prefix, name in ((str(CHECKOUT), ""), (os.environ.get("PDK_ROOT", "").rstrip("/"), "$PDK_ROOT/")):
+        if prefix and text.startswith(prefix + "/"):
+            return name + text[len(prefix) + 1:]
+    return str(path)
+
+
 # netlist reading
 KEYWORDS = {"input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1", "tri", "wand", "wor"}
 INSTANCE = re.compile(r"^(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.S)
@@ -211,9 +223,9 @@ def main():
         netlists.append(Path(args.partition))
     for path in netlists + [CELL_MODEL, UDP_MODEL] + SRAM_MODELS:
         if not path.is_file():
-            raise CannotRun(f"missing {path}")
+            raise CannotRun(f"missing {display_path(path)}")
 
-    say(f"scan shift of {args.top}: {', '.join(str(path) for path in netlists)}")
+    say(f"scan shift of {args.top}: {', '.join(display_path(path) for path in netlists)}")
 
     # flops in the netlist
     flops, scan_flops, latches = kit_sequential_cells()

@@ -5,7 +5,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "scan"))
-from scan_shift import CELL_MODEL, SRAM_MODELS, UDP_MODEL, CannotRun, delayed_cell_model, run, say, tail  # noqa: E402
+from scan_shift import CELL_MODEL, SRAM_MODELS, UDP_MODEL, CannotRun, delayed_cell_model, display_path, run, say, tail  # noqa: E402
 
 # exit status
 UNKNOWN_OUTPUT = 1
@@ -27,9 +27,9 @@ def main():
     bench = HERE / "xprop_tb.sv"
     for path in netlists + [package, bench, CELL_MODEL, UDP_MODEL] + SRAM_MODELS:
         if not path.is_file():
-            raise CannotRun(f"missing {path}")
+            raise CannotRun(f"missing {display_path(path)}")
     work.mkdir(parents=True, exist_ok=True)
-    say(f"xprop of bp_engine: {', '.join(str(path) for path in netlists)}")
+    say(f"xprop of bp_engine: {', '.join(display_path(path) for path in netlists)}")
 
     # compile
     model = work / "sg13g2_stdcell_q_delay.v"
