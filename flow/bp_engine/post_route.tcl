@@ -60,7 +60,16 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 # antenna diodes with margin here, so that the repair after detailed routing has little left: there, its
 # rerouting of a row-store clock net stopped with GRT-0183
 repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+
+# a diode that lands on a rail bridge's supply via fails the legalizer's check of blocked layers. the diodes
+# move to legal sites and the top is routed again, as in the rounds above.
+if {[catch {check_placement} message]} {
+  utl::report "placement after the antenna repair: $message"
+  detailed_placement
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  check_placement -verbose
+}
 estimate_parasitics -global_routing
 report_tns
 report_wns

@@ -4,6 +4,11 @@ source $::env(RULES_DIR)/rules_trunk_ndr.tcl
 # the antenna repair's diodes are padded too, or one legalized against a padded flop breaks its padding
 set_placement_padding -masters sg13g2_antennanp -left 1 -right 1
 
+# the stock antenna repair after global routing is left to the hook after it, which repairs with margin and
+# legalizes the diodes. the stock repair's diodes can land on a rail bridge's supply via, and its own placement
+# check then stops the stage (DPL-0033 on two diodes in engine-route-14).
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
+
 # layer adjustments
 # Metal2 and Metal3 carry the pin access and most of the wire, and crowding them slows the detailed router
 source $::env(FASTROUTE_TCL)
