@@ -1,27 +1,27 @@
 name,figure,value
 bp_engine,bench_updates_per_cycle,8
-bp_engine,cell_area_um2,357829
-bp_engine,core_area_um2,7.23532e+06
+bp_engine,cell_area_um2,355958
+bp_engine,core_area_um2,7.20609e+06
 bp_engine,die_area_um2,7.23532e+06
 bp_engine,excepted_endpoints,0
 bp_engine,exceptions,2
-bp_engine,hold_slack_ns,0.022187
+bp_engine,hold_slack_ns,0.052116
 bp_engine,period_ns,8.6806
 bp_engine,power_mw,121.416
-bp_engine,setup_slack_ns,0.163371
+bp_engine,setup_slack_ns,0.142842
 bp_engine,synth_cells,10853
 bp_engine,timed_endpoints,12692
-bp_engine,wire_length_um,1.56333e+06
+bp_engine,wire_length_um,1.55837e+06
 bp_slice,bench_updates_per_cycle,8
-bp_slice,cell_area_um2,403122
-bp_slice,core_area_um2,1.40735e+06
+bp_slice,cell_area_um2,405286
+bp_slice,core_area_um2,1.40156e+06
 bp_slice,die_area_um2,1.40735e+06
 bp_slice,excepted_endpoints,0
 bp_slice,exceptions,4
-bp_slice,hold_slack_ns,0.071111
+bp_slice,hold_slack_ns,0.082099
 bp_slice,period_ns,8.6806
-bp_slice,power_mw,26.7704
-bp_slice,setup_slack_ns,0.703719
+bp_slice,power_mw,26.9676
+bp_slice,setup_slack_ns,0.501057
 bp_slice,synth_cells,19883
 bp_slice,timed_endpoints,11402
-bp_slice,wire_length_um,1.10364e+06
+bp_slice,wire_length_um,1.07694e+06
