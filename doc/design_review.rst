@@ -311,3 +311,60 @@ make target.
      - The stage reads each corner's extraction with sign-off's scale.
      - engine-route-13: the stage read -0.056 ns, resized one cell, and
        sign-off reads setup +0.138 ns.
+   * - S15
+     - Shapes crossed the outline of both levels. The south pins of the
+       top straddled its edge by 0.36 um (``clk`` 0.5 um), the TopMetal1
+       supply pins of both levels reached 0.22 to 0.63 um past the south
+       and north edges, and every cell in the edge rows drew its supply
+       rail 0.22 um outside (540 shapes in slice-route-5). In a chip they
+       overlap whatever abuts the block.
+     - medium
+     - The partition's core leaves half a row at the south and north edges
+       (242 rows) and the top's a whole row. The TopMetal1 straps and
+       supply pins end exactly on the south and north edges, and pins are
+       placed inside the edge. The outline report and the abstract
+       read-back fail on any pin, supply wire, cell pin or abstract shape
+       across the outline. The cells' NWell and pSD still reach 0.24 um
+       past the west and east edges where rows end there.
+     - ``make outline-slice outline-engine`` on slice-route-6 and
+       engine-route-15, and ``make abstract-bad`` with the clock pin taken
+       0.36 um past its edge.
+   * - S16
+     - Each stream port's buffer stood beside the skid registers, 1.5 mm
+       inside the channel, so the chip's drivers saw the channel wire: 0.09
+       to 0.43 pF on ``row_data`` and 0.40 pF on ``vox_ready`` in the slow
+       view of engine-route-13.
+     - medium
+     - Each stream port's input buffer and last driver is placed at its pin
+       by the flow, and the placement repair repeats the wire behind it.
+     - engine-route-15: 134 ports each meet one buffer 1.6 to 54.8 um from
+       the pin, and the slow view gives the stream inputs 0.004 to
+       0.016 pF.
+   * - S17
+     - The top's hold at sign-off was +0.004 ns, from ``row_data[21]``
+       into the row skid buffer. The repair stage's hold repair put its
+       delay cell at the port, halfway along the channel wire, took it out
+       again on its setup check, and then read the port net at its
+       placement estimate, so hold looked met (engine-route-13).
+     - medium
+     - The repair stage puts a delay cell beside each register under its
+       0.05 ns hold margin, and runs whenever hold is under that margin.
+     - engine-route-15: 16 delay cells, hold +0.052 ns at sign-off.
+   * - S18
+     - The partition's inputs held with a budget of 0.25 ns, an old top
+       skew share, while the specification gives the top 0.35 ns.
+     - low
+     - The budget is the top's skew share of the specification, 0.35 ns.
+     - slice-route-6 sign-off hold +0.082 ns, and flat hold at every
+       corner and mode (``make flat-timing``).
+   * - S19
+     - The top's timing views gave ``clk`` clock tree paths that no
+       register sees (typical minimum 2.400 ns above maximum 1.359 ns in
+       engine-route-13). ``write_timing_model`` chose the earliest and
+       latest sink by latency plus a partition's own clock latency, but
+       wrote the latency to the sink alone.
+     - medium
+     - The views' clock tree paths are rewritten with the whole latency,
+       the partitions' own latency included, after the model is written.
+     - engine-route-15's views against the clock arrivals, in the
+       integration notes (Clock).

@@ -10,11 +10,11 @@ clock, the resets, the AXI4-Lite slave and the test ports sit on the south
 edge of the centre column. Bands on Metal5 are kept free of the block's own
 wires over the whole outline, so that chip-level nets can cross it.
 
-The figures below come from the routed top of run engine-route-13 and the
-routed partition of run slice-route-5, as listed in Runs. The tables of the
+The figures below come from the routed top of run engine-route-15 and the
+routed partition of run slice-route-6, as listed in Runs. The tables of the
 outline, pins, input capacitance, scan chains, shift results and band grid
 were first measured on engine-route-3 and slice-route-1. They were measured
-again on engine-route-13 and slice-route-5 from the same kind of report, and
+again on engine-route-15 and slice-route-6 from the same kind of report, and
 their captions name these runs. What is seen at the ports and registers is
 given in the Interface of Amudarya-BP, and only what the chip must do about
 it is repeated here.
@@ -54,7 +54,8 @@ partitions and the SRAMs.
      - ``write_timing_model`` on the routed database with the flow's
        extraction, in functional mode, one corner in each session. With
        several corners loaded, the fast view would take the slow corner's
-       clock-to-output.
+       clock-to-output. The clock tree paths of ``clk`` are then rewritten
+       with the whole latency to the earliest and latest sink (see Clock).
    * - Netlist
      - ``bp_engine.v``
      - The flow's final netlist, without supply pins.
@@ -105,10 +106,10 @@ are related to ``clk``.
 The top's sign-off times each partition by its timing view, and the own
 flat check (``make flat-timing``) times both levels' netlists together with
 each level's sign-off extraction. Their worst slacks in the functional mode
-of engine-route-13 with slice-route-5 lie within 0.06 ns of each other. The
+of engine-route-15 with slice-route-6 lie within 0.11 ns of each other. The
 two columns are the worst endpoints of each analysis, not the same path.
 
-.. list-table:: Worst slack, sign-off with the partition's views against flat timing, func, engine-route-13 with slice-route-5 (ns)
+.. list-table:: Worst slack, sign-off with the partition's views against flat timing, func, engine-route-15 with slice-route-6 (ns)
    :header-rows: 1
 
    * - Corner
@@ -117,25 +118,29 @@ two columns are the worst endpoints of each analysis, not the same path.
      - Hold, views
      - Hold, flat
    * - slow
-     - +0.138
-     - +0.079
-     - +0.118
-     - +0.169
+     - +0.143
+     - +0.037
+     - +0.328
+     - +0.228
    * - typical
-     - +1.208
-     - +1.153
-     - +0.047
-     - +0.096
+     - +1.189
+     - +1.112
+     - +0.165
+     - +0.132
    * - fast
-     - +1.681
-     - +1.635
-     - +0.004
-     - +0.046
+     - +1.703
+     - +1.647
+     - +0.052
+     - +0.052
+
+The worst setup of both analyses at the slow corner is the ``vox_ready``
+input into the voxel skid buffer, which flat timing reads 0.106 ns lower
+than the top's sign-off. The cause of that difference was not traced.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of engine-route-13 (outline report)
+.. list-table:: Outline of engine-route-15 (outline report)
    :header-rows: 1
 
    * - Figure
@@ -161,14 +166,14 @@ The AXI slave's registers and status counters are fixed in the south strip
 below row-store bank 3, beside the south ports, and the placer puts the read
 mux among them. The stream skid buffers sit at the west and east edges of the
 centre column, where the channels open into it, about 1.5 mm from the stream
-ports. The signal pins of each partition lie on 275 um of its east edge,
+ports, and each stream port's buffer stands at its pin. The signal pins of each partition lie on 275 um of its east edge,
 which faces the centre column. They connect to the top's own logic only and
 do not concern the chip.
 
 Pins
 ----
 
-.. list-table:: Signal pins of engine-route-13 (abstract)
+.. list-table:: Signal pins of engine-route-15 (abstract)
    :header-rows: 1
    :widths: 10 44 10 36
 
@@ -187,59 +192,74 @@ Pins
    * - south
      - ``test_mode``, ``scan_en``
      - Metal2
-     - x 1828.80, x 1914.24
+     - x 1826.88, x 1914.24
    * - south
      - ``scan_in[19:0]``, ``scan_out[19:0]``
      - Metal2
      - x 1572.48 to 2294.40
    * - west
-     - 42 bits of ``row_data``
+     - 43 bits of ``row_data``, ``row_last``
      - Metal5
-     - y 922.53 to 939.75
+     - y 922.53 to 940.59
    * - west
-     - 22 bits of ``row_data``, ``row_valid``, ``row_ready``, ``row_last``
+     - 21 bits of ``row_data``, ``row_valid``, ``row_ready``
      - Metal3
-     - y 935.76 to 948.78
+     - y 939.54 to 948.78
    * - east
-     - 37 bits of ``vox_data``
+     - 38 bits of ``vox_data``
      - Metal3
-     - y 922.32 to 937.44
+     - y 922.32 to 937.86
    * - east
-     - 27 bits of ``vox_data``, ``vox_valid``, ``vox_ready``, ``vox_last``
+     - 26 bits of ``vox_data``, ``vox_valid``, ``vox_ready``, ``vox_last``
      - Metal5
-     - y 936.39 to 948.57
+     - y 936.81 to 948.57
 
 Pins on the south edge are 0.20 x 0.72 um (``clk`` 0.20 x 1.00 um), and pins
-on the west and east edges 0.72 x 0.20 um. The exact place of every pin is
+on the west and east edges 0.72 x 0.20 um. Every pin lies inside the outline
+with one end on the edge. The exact place of every pin is
 in the abstract. The stream pins lie between two bands, in the channel
 between the partitions, so none of them is on a reserved track.
 
-Several inputs carry long wires inside the block, which the chip's drivers
-see as load.
+Each stream port meets one buffer next to its pin, so the chip's driver or
+receiver sees that buffer and the short wire to it. The buffers are placed
+by the flow at the pins, and the channel wires behind them are repeated
+inside the block. In engine-route-15 the 134 stream buffers stand 1.6 to
+54.8 um from their pins. 133 of them are ``sg13g2_buf_4`` and one was
+resized to ``sg13g2_buf_8`` by the placement repair.
 
-.. list-table:: Input capacitance in the slow timing view of engine-route-13
+.. list-table:: Stream ports in the slow timing view of engine-route-15
    :header-rows: 1
 
    * - Port
-     - Capacitance (pF)
+     - Direction
+     - Input capacitance (pF)
+     - Driven by
    * - ``row_data``
-     - 0.0925 to 0.4277
+     - in
+     - 0.0043 to 0.0163
+     -
+   * - ``row_valid``, ``row_last``
+     - in
+     - 0.0072, 0.0112
+     -
    * - ``vox_ready``
-     - 0.3954
-   * - ``row_valid``
-     - 0.2888
-   * - ``scan_in``
-     - 0.0033 to 0.2395
-   * - ``rst_n``
-     - 0.1561
-   * - ``row_last``
-     - 0.1527
-   * - ``clk``
-     - 0.0335
-   * - ``test_mode``
-     - 0.0230
-   * - every other input
-     - under 0.02
+     - in
+     - 0.0132
+     -
+   * - ``row_ready``
+     - out
+     -
+     - ``sg13g2_buf_4`` at the pin
+   * - ``vox_valid``, ``vox_data``, ``vox_last``
+     - out
+     -
+     - ``sg13g2_buf_4`` at the pin
+
+The input pin of ``sg13g2_buf_4`` is 3.5 fF at the slow corner, 3.7 fF at
+the typical one and 4.0 fF at the fast one, and the rest of each figure
+above is its wire to the pin. Other inputs keep long wires inside the
+block: ``rst_n`` loads its driver with 0.151 pF, the ``scan_in`` ports with
+up to 0.250 pF, and every other input with under 0.025 pF.
 
 Clock
 -----
@@ -249,7 +269,7 @@ the roots of the top's own tree. ``axi_clk`` is ``clk`` through the clock
 gate ``sg13g2_slgcp_1`` and is a branch of the same tree, balanced with it.
 The chip supplies one clock pin only.
 
-.. list-table:: Clock arrival from the clk pin, engine-route-13 with slice-route-5, sign-off extraction (ns)
+.. list-table:: Clock arrival from the clk pin, engine-route-15 with slice-route-6, sign-off extraction (ns)
    :header-rows: 1
 
    * - Corner
@@ -260,66 +280,74 @@ The chip supplies one clock pin only.
      - Flat, latest
      - Flat skew
    * - slow
-     - 4.327
-     - 4.454
-     - 4.600
-     - 0.272
-     - 4.657
-     - 0.330
+     - 4.244
+     - 4.357
+     - 4.652
+     - 0.408
+     - 4.652
+     - 0.408
    * - typical
-     - 2.745
-     - 2.819
-     - 2.919
-     - 0.174
-     - 2.976
-     - 0.231
+     - 2.699
+     - 2.768
+     - 2.983
+     - 0.284
+     - 2.983
+     - 0.284
    * - fast
-     - 1.855
-     - 1.911
-     - 1.997
-     - 0.142
-     - 2.032
-     - 0.176
+     - 1.826
+     - 1.884
+     - 2.046
+     - 0.220
+     - 2.046
+     - 0.220
 
 The top's registers are its 2,778 registers of ``clk`` and ``axi_clk``
 (``make clock-engine``). The flat figures take all 13,570 registers of both
-levels (``make clock-flat``), whose earliest is a top register and whose
-latest is a register of ``u_slice_2``. The limits are 0.35 ns of skew at the
-top, 0.6 ns flat and 5.1 ns of flat insertion delay. At the slow and fast
-corners the top's earliest registers are those of the AXI slave, behind its
-two clock gates in the south strip. At the typical corner the earliest is a
-register of the crossbar (``u_xbar/rs_data[77]``).
+levels (``make clock-flat``), and at every corner both the earliest and the
+latest of them are top registers. The limits are 0.35 ns of skew at the
+top, 0.6 ns flat and 5.1 ns of flat insertion delay. At the slow corner the
+top's registers miss their 0.35 ns share: the earliest are those of the AXI
+slave, behind its two clock gates in the south strip, and the latest is
+``u_bank_arb_2/read_addr[4]``, behind two balancing buffers. This is an
+open item of release 1.1. The partitions' clock pins see the clock at
+2.161 to 2.196 ns at the slow corner.
 
 The port budgets count from the mean arrival at the top's registers, so the
 budgets hold when the chip's registers that face the block's ports are
 clocked at about that mean arrival, and the chip's tree reaches the ``clk``
 pin earlier by the same amount. The timing views give ``clk`` the clock tree
-paths below.
+paths below: the earliest and the latest arrival at any sink of the block,
+row-store SRAM clock pins included, with each partition's own clock latency
+from its view added at its clock pin. ``write_timing_model`` chooses those
+sinks by that sum but writes the arrival at the pin alone, so the flow
+writes the sums into the views itself and logs the sink of each.
 
-.. list-table:: Clock tree paths of clk in the timing views of engine-route-13, rise (ns)
+.. list-table:: Clock tree paths of clk in the timing views of engine-route-15 (ns)
    :header-rows: 1
 
    * - Corner
-     - ``min_clock_tree_path``
-     - ``max_clock_tree_path``
+     - ``min_clock_tree_path``, rise and fall
+     - ``max_clock_tree_path``, rise and fall
+     - Earliest and latest sink
    * - slow
-     - 2.050
-     - 2.085
+     - 3.659, 3.825
+     - 4.497, 4.663
+     - ``u_bank_sram_2`` clock pin (rise) and ``u_slice_3`` (fall), then ``u_bank_arb_2/read_addr[4]``
    * - typical
-     - 2.400
-     - 1.359
+     - 2.350, 2.462
+     - 2.934, 3.051
+     - ``u_bank_sram_2`` clock pin, then ``u_bank_arb_2/read_addr[4]``
    * - fast
-     - 1.661
-     - 0.949
+     - 1.629, 1.686
+     - 2.054, 2.118
+     - ``u_bank_sram_2`` clock pin, then ``u_bank_arb_2/read_addr[4]``
 
-At every corner both figures lie below the earliest arrival at the top's
-registers in the table above, and at the typical and fast corners the
-minimum is larger than the maximum. Neither figure therefore gives the
-arrival at the block's registers. The views of engine-route-9, written by
-the same script, gave the arrival at the partitions' clock pins as the
-minimum and that at the latest register as the maximum, and the cause of
-the change was not found. A chip tree must balance on the registers' mean
-arrival in the table above, not on the clock tree paths of the views.
+The views are written from the flow's own extraction at nominal
+capacitance and without a driving cell on ``clk``, so their latest arrival
+lies up to 0.16 ns below the sign-off figures in the table above (slow
+corner). The earliest sink is a row-store SRAM, whose clock runs about
+0.5 ns ahead of the registers by design. A chip tree that balances on the
+registers should use the mean arrival of the table above.
 
 Ports and budgets by mode
 -------------------------
@@ -485,7 +513,7 @@ at 1. The longest chain takes 695 shift cycles, 34.75 us per load at that
 rate. The constraints define the functional and shift modes only, so no
 capture mode is timed.
 
-.. list-table:: Scan chains of engine-route-13 and slice-route-5 (``make scan-shift-engine``)
+.. list-table:: Scan chains of engine-route-15 and slice-route-6 (``make scan-shift-engine``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -511,24 +539,24 @@ Every one of the 13,570 flops is a scan flop on one of the twenty chains,
 and a shift of 1,870 cycles through all of them on the final netlists
 returned every pattern unchanged.
 
-.. list-table:: Shift-mode results of engine-route-13 with slice-route-5
+.. list-table:: Shift-mode results of engine-route-15 with slice-route-6
    :header-rows: 1
 
    * - Check
      - Result
    * - Flat setup, slow (``make flat-timing``)
-     - +20.484 ns
+     - +20.767 ns
    * - Flat hold, fast (``make flat-timing``)
-     - +0.046 ns at ``u_row_skid/in_data[21]``
+     - +0.052 ns at ``scan_out[18]``
    * - Sign-off hold, fast
-     - +0.004 ns at ``u_row_skid/in_data[21]`` from ``row_data[21]``
+     - +0.052 ns at ``u_bank_sram_0/u_macro/A_ADDR[6]``
    * - Sign-off capacitance, slow, worst pin
-     - 63.6 fF against 64 fF at ``u_bank_sram_0/u_macro/B_DOUT[24]``
+     - 36.6 fF against 64 fF at ``u_bank_sram_3/u_macro/B_DOUT[2]``
 
 Metal5 band grid
 ----------------
 
-.. list-table:: Band grid of engine-route-13
+.. list-table:: Band grid of engine-route-15
    :header-rows: 1
 
    * - Figure
@@ -548,7 +576,7 @@ Metal5 band grid
      - 0 signal and clock wires, 0 supply wires
 
 The partitions' bands lie on the same grid (outline report of
-engine-route-13), so every band is open across the whole width of the block.
+engine-route-15), so every band is open across the whole width of the block.
 The abstract obstructs Metal1 to Metal4 over the whole outline and Metal5
 outside the bands. A chip-level net therefore crosses the block horizontally
 on Metal5 inside a band, and enters or leaves it at the west or east edge or
@@ -564,7 +592,7 @@ Supply
 
 The block has one supply, VDD at 1.2 V with VSS. Its pins are the TopMetal1
 straps on the partitions' strap tracks, which run over the whole height of
-the block. The abstract of engine-route-13 holds 95 TopMetal1 pin shapes of
+the block. The abstract of engine-route-15 holds 95 TopMetal1 pin shapes of
 VDD and 92 of VSS. They are the 53 VDD and 52 VSS straps, and 42 VDD and 40
 VSS short shapes on the same straps, which span the channel between the
 partitions on either side of the centre column. The grid also has eight
@@ -612,7 +640,7 @@ the SRAMs, where they connect the macros' Metal4 supply pins to TopMetal1.
 
 The strap pattern on TopMetal1 maps onto itself under MY.
 
-.. list-table:: Static IR drop, slice-route-5 and engine-route-13 (``make ir-sum``)
+.. list-table:: Static IR drop, slice-route-6 and engine-route-15 (``make ir-sum``)
    :header-rows: 1
 
    * - Rail
@@ -621,14 +649,14 @@ The strap pattern on TopMetal1 maps onto itself under MY.
      - Flat
      - Limit, flat
    * - VDD
-     - 0.104%
-     - 0.089%
-     - 0.193%
+     - 0.137%
+     - 0.099%
+     - 0.236%
      - 3%
    * - VSS
-     - 0.149%
-     - 0.140%
-     - 0.289%
+     - 0.126%
+     - 0.154%
+     - 0.281%
      - 3%
 
 Each level's limit is 1.5%. The drop is computed with ideal supplies on the
@@ -654,28 +682,28 @@ Estimates
        with both levels' sign-off extraction found -0.036 ns of hold on a
        path into partition 2 in engine-route-3, without that budget. With
        it, its worst hold at the fast corner was +0.033 ns in
-       engine-route-4 and +0.046 ns in engine-route-13, the latter at a
-       register of the top (``u_row_skid/in_data[21]``).
-     - slice-route-5, engine-route-13
+       engine-route-4 and +0.052 ns in engine-route-15, the latter at a
+       row-store address pin of the top.
+     - slice-route-6, engine-route-15
    * - Timing views of the top
      - Written from the flow's nominal extraction at every corner, while
        sign-off reads 1.12 and 0.88 times the capacitance at the slow and fast
-       corners. Their clock tree paths of ``clk`` do not give the arrival at
-       the top's registers (see Clock).
-     - engine-route-13
+       corners. Their latest clock arrival lies up to 0.16 ns below
+       sign-off's (see Clock).
+     - engine-route-15
    * - Extraction
      - The kit's extraction rules are nominal only. The slow and fast
        corners scale the nominal capacitance, in sign-off and in the slow
        and fast parasitics of the views alike.
-     - engine-route-13
+     - engine-route-15
    * - SRAM fast corner
      - The SRAM's fast view is at -55 C, the standard cells' at -40 C.
      - every run
    * - Power and IR drop
      - Activity from the bench without cell delays, so glitch power is left
-       out. Each partition counts with the 26.77 mW of its own run. IR drop
+       out. Each partition counts with the 26.97 mW of its own run. IR drop
        is static only.
-     - slice-route-5, engine-route-13
+     - slice-route-6, engine-route-15
    * - Partition and SRAMs in the top's checks
      - The top was routed against the partition's abstract. The top's DRC
        and LVS treat the partitions and the SRAMs as black boxes, and the
@@ -685,24 +713,24 @@ Estimates
        the SRAMs still black boxes. Its front, back, wells and five of six
        extra decks gave no marker, and the sixth had not ended after two
        hours.
-     - slice-route-5, engine-route-13
+     - slice-route-6, engine-route-15
    * - Antenna at the partition's inputs
      - Not checked, since the partition's abstract has no gate area.
-     - engine-route-13
+     - engine-route-15
    * - Density
      - Not checked at either level.
-     - slice-route-5, engine-route-13
+     - slice-route-6, engine-route-15
 
 Open items
 ----------
 
 The whole sign-off run of each level ends SIGNOFF PASS, that of the top on
-engine-route-13 and that of the partition on slice-route-5. The project's
-rule reports pass on both databases, with 0 of 596 trunk nets at fault at
-the top and 0 of 187 in the partition, and every other count at 0. What the
-requirements ask beyond the sign-off command and is not met is a row of the
-project's pending list, which is now empty. The table below holds what the
-chip must still take care of.
+engine-route-15 and that of the partition on slice-route-6. The project's
+rule reports pass on both databases, with 0 of 495 trunk nets at fault at
+the top and 0 of 188 in the partition, and every other count at 0. Every
+own check passes except the top's skew at the slow corner, which stands in
+the project's pending list. The table below holds what the chip must still
+take care of.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -711,13 +739,18 @@ chip must still take care of.
    * - Item
      - Figure
      - Effect at the chip
-   * - Thin hold at the row inputs
-     - At sign-off of engine-route-13, +0.004 ns at the fast corner from
-       ``row_data[21]`` to the row skid buffer's register
-       ``u_row_skid/in_data[21]``. Four ``row_data`` inputs lie under
-       +0.021 ns at sign-off. The flat check reads +0.046 ns on the same
-       register.
-     - The chip's registers that drive ``row_data`` must keep the minimum
-       input delay that the interface gives (see Ports and budgets by mode).
+   * - Top's skew at the slow corner
+     - 0.408 ns over the top's registers against its 0.35 ns share, and the
+       same flat, within 0.6 ns (``make clock-engine clock-flat``,
+       engine-route-15). The AXI read registers are the earliest and
+       ``u_bank_arb_2/read_addr[4]`` the latest.
+     - None at the ports, whose budgets count from the mean arrival and
+       whose registers lie within 0.3 ns of it (sign-off's clocks check).
+   * - Row ends past the outline
+     - The cells at the west and east ends of the rows draw NWell 0.24 um
+       and pSD 0.07 um past the outline of both levels, as the kit draws
+       them. Pins, supply wiring and cell pin shapes lie inside.
+     - A block that abuts the west or east edge must keep the kit's well
+       and implant spacing to those shapes.
 
 What is missing from the hand-off is listed under Hand-off views.

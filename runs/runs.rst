@@ -315,6 +315,33 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 403,127 and 357,947
+   * - slice-route-6
+     - bp_slice
+     - rebuilt from synthesis with the core half a row in from the south and north edges (242 rows) and the inputs' hold budget at 0.35 ns, whole sign-off run (SIGNOFF PASS, recorded)
+     - +0.501 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 0
+     - 0
+     - 405,286, 50.41% utilization
+   * - engine-route-14
+     - bp_engine
+     - rebuilt from synthesis on slice-route-6, core a row in, stream port buffers at their pins; stopped in global routing on two antenna diodes on a rail bridge's vias (DPL-0033)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - engine-route-15
+     - bp_engine
+     - engine-route-14's clock tree database from global routing, antenna diodes legalized in the routing hook, 16 hold cells at the registers in the repair stage, whole sign-off run
+     - +0.143 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 355,958
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -495,3 +522,21 @@ from slice-route-5 and engine-route-13.
 engine-route-13 to the same stage databases and figures, passed every own
 check, and ``make release`` passed at both levels (release-56a8e8a, in
 ``release/record.rst``).
+
+Hand-off corrections: slice-route-6 to engine-route-15
+------------------------------------------------------
+
+Both levels were rebuilt from synthesis for release 1.1: every pin and
+supply shape inside the outline, the stream port buffers at their pins,
+hold cells beside the registers in the repair stage, the partition's input
+hold budget at the top's 0.35 ns skew share and the whole clock latency in
+the top's views. slice-route-6 signs off with 0 shapes across its outline
+and 50.41% utilization. engine-route-14 stopped in global routing on two
+antenna diodes that the stock repair had put on a rail bridge's vias, and
+engine-route-15 ran from global routing with the diodes legalized in the
+routing hook. It signs off with hold +0.052 ns at the fast corner and
+0.004 to 0.016 pF on the stream inputs, and misses the top's 0.35 ns skew
+share at the slow corner with 0.408 ns. The records are in
+``bp_slice_route/record.rst`` and ``bp_engine_route/record.rst``. The
+excerpts, pictures, sign-off summaries and own checks in ``runs/`` now come
+from slice-route-6 and engine-route-15.

@@ -731,3 +731,150 @@ The set keeps the specification's reading of the trunk as every net from
 the root to the last trunk buffer, where a trunk buffer is any clock cell
 whose loads all pass the clock on. The hand-built trunk alone is 23 nets.
 The wider set only tightens the rule.
+
+engine-route-14 and engine-route-15
+-----------------------------------
+
+The top rebuilt from synthesis against slice-route-6 for the hand-off
+corrections of release 1.1:
+
+* The core leaves a row at the south and north edges of the die, so that
+  no rail or via stack crosses the outline and the channel rows stay on the
+  partitions' row grid. The TopMetal1 straps and supply pins are taken
+  exactly to the south and north edges, and the south pins are placed
+  inside the edge instead of across it.
+* Each stream port's buffer is placed at its pin before the placement
+  repair, which then repeats the channel wire behind it. In engine-route-13
+  the buffers stood beside the skid registers, 1.5 mm inside the channels,
+  and the chip's drivers saw 0.09 to 0.43 pF.
+* The repair stage puts a delay cell beside each register under its 0.05 ns
+  hold margin, and runs when hold is under that margin, not only under zero.
+  In engine-route-13 the resizer had put each hold cell at the port, halfway
+  along the 1.5 mm wire to the skid registers, and taken it out again on its
+  setup check, after which the port net was read at its placement estimate,
+  twice its extracted capacitance, and hold looked met.
+* The views' clock tree paths of ``clk`` are rewritten with the whole
+  latency, the partitions' own clock latency included.
+
+engine-route-14 stopped in global routing. The stock antenna repair of that
+stage placed two diodes on a rail bridge's supply vias, and its own
+placement check failed:
+
+::
+
+  [WARNING DPL-0010] Blocked layers check failed (2).
+   ANTENNA_143
+   ANTENNA_145
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The stock repair is now left to the global routing hook, which already
+repaired antennas with margin after its own rounds, and which now legalizes
+the diodes and routes the top again when the placement check fails.
+engine-route-15 ran the same stages from global routing. A trial of the same
+flow against slice-route-5's views, in a scratch work area, had ended its
+detailed routing on two or three shorts between a signal wire and a rail
+bridge's Metal2 through all its stubborn passes, so the detailed routing
+hook now routes the nets at any last violations again from nothing with the
+trunk held. engine-route-15's detailed routing ended with no violation, so
+that step did not run.
+
+::
+
+  TopMetal1 straps taken to the outline: 23
+  stream port buffers at their pins: 134, sg13g2_buf_4
+  trunk nets routed apart, with 3 diodes: 495
+  [INFO DRT-0199]   Number of violations = 0.
+  before the repair: setup 0.164 ns, hold -0.011 ns, slew violators 0, capacitance violators 0
+  sg13g2_dlygate4sd3_1 before u_row_skid/in_data[25]$_DFF_P_/D: hold -0.011 ns plus 0.243 ns (timed 0.132 ns), setup 1.532 ns
+  hold cells beside the registers: 16 of 16
+  cells added or resized by the repair: 19
+  trunk nets after routing, after the hold: 0 of 495 off their layers (longest 0.00 um), 0 unrouted
+  router violations: 0, antenna repair rounds: 0
+
+The repair stage put 14 delay cells before row skid registers and two
+before row-store address pins. The flow took 39 minutes at eight threads,
+12 of them in global routing with the trunk pass and 12 in detailed
+routing.
+
+All 134 stream ports now meet one buffer each, 133 ``sg13g2_buf_4`` and
+one resized to ``sg13g2_buf_8``, 1.6 to 54.8 um from the pin. The slow
+timing view gives the ``row_data`` inputs 0.0043 to 0.0163 pF and
+``vox_ready`` 0.0132 pF.
+
+The trunk set has 495 nets in engine-route-15, against 596 in
+engine-route-13: the balancing chains follow the new placement, as traced
+above.
+
+engine-route-15's whole sign-off run gives SIGNOFF PASS at 31 checks, with
+the partition's run of slice-route-6 at PASS beside it:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  record       15 of 15 items passed
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+  hold/func/fast_1p32V_m40C 0.052116 ns (at least 0), u_row_writer/bank_addr[6]$_DFFE_PP_/Q to u_bank_sram_0/u_macro/A_ADDR[6]
+  setup/func/slow_1p08V_125C 0.14284 ns (at least 0), vox_ready to u_vox_skid/vox_data[36]$_SDFFE_PN0P_/D
+
+The row stream's worst setup slack at the slow corner, from ``row_data[11]``
+into the row skid buffer, is +0.322 ns in a session of its own on
+sign-off's extraction with the flow's constraints, against +0.345 ns at
+sign-off of engine-route-13. Its path now runs through the port buffer at
+the pin (0.417 ns) and a ``sg13g2_dlygate4sd3_1`` hold cell beside the
+register (1.223 ns).
+
+Every own check passes but one. The top's registers spread 0.408 ns at the
+slow corner, against the top's 0.35 ns share (0.284 ns typical, 0.220 ns
+fast). At the clock tree stage the tree's estimated spread was 0.205 ns. On
+sign-off's extraction the AXI read registers arrive earliest (4.244 ns) and
+``u_bank_arb_2/read_addr[4]`` latest (4.652 ns), behind two ``sg13g2_buf_1``
+balancing buffers that add 0.31 ns to it alone. The next latest registers,
+in the middle region, arrive at about 4.58 ns. engine-route-13 spread
+0.272 ns with the same scripts. No repair was tried, and the item stands
+open in the pending list. The flat skew over both levels is the same
+0.408 ns, within 0.6 ns, and flat timing meets setup and hold at every
+corner and mode, with +0.037 ns of setup at the slow corner on the
+``vox_ready`` path.
+
+.. list-table:: engine-route-13 against engine-route-15, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - engine-route-13
+     - engine-route-15
+   * - Setup WNS, slow (ns)
+     - +0.138
+     - +0.143
+   * - Hold WNS, fast (ns)
+     - +0.004
+     - +0.052
+   * - Flat setup and hold (ns)
+     - +0.079, +0.046
+     - +0.037, +0.052
+   * - Top's registers, skew slow / typical / fast (ns)
+     - 0.272 / 0.174 / 0.142
+     - 0.408 / 0.284 / 0.220
+   * - Flat skew and insertion delay, slow (ns)
+     - 0.330, 4.657
+     - 0.408, 4.652
+   * - Stream inputs' capacitance, slow view (pF)
+     - 0.09 to 0.43
+     - 0.004 to 0.016
+   * - Shapes across the outline (outline report)
+     - not checked (175 pin shapes)
+     - 0
+   * - Trunk nets at fault in the rule report
+     - 0 of 596
+     - 0 of 495
+   * - Cell area (um2)
+     - 357,947
+     - 355,958
+   * - Static IR drop (%)
+     - 0.140
+     - 0.155
+   * - Power, sustained workload (mW)
+     - 121.6
+     - 122.3
+
+The excerpts, pictures and own checks in this folder come from
+engine-route-15 and slice-route-6.

@@ -554,3 +554,94 @@ Global routing with the trunk pass took 10.2 minutes and detailed routing
    * - Sign-off
      - SIGNOFF PASS (30 checks)
      - SIGNOFF PASS (30 checks)
+
+slice-route-6
+-------------
+
+The partition rebuilt from synthesis for the hand-off corrections of
+release 1.1 (commits ``5c22d5c`` and ``c327763``):
+
+* Every cell in the south and north rows of slice-route-5 had its supply
+  rail 0.22 um outside the outline, and the TopMetal1 supply pins reached
+  0.22 to 0.63 um past it, over the rails' via stacks. The outline report
+  now checks every pin, supply wire and cell pin shape against the outline,
+  and failed slice-route-5 on 540 shapes. The core now leaves half a row at
+  the south and north edges. The floorplan snaps the core to whole rows
+  from the origin and laid 241 rows, so the floorplan hook lays the 242
+  rows and the core again from the margin. The TopMetal1 straps and the
+  supply pins are taken exactly to the south and north edges.
+* The inputs' hold budget is the top's skew share in the specification,
+  0.35 ns, where it had been 0.25 ns.
+
+::
+
+  [INFO IFP-0001] Added 241 rows of 3192 site CoreSite.
+  242 rows from y 1.89 um
+  [INFO FLW-0953] TopMetal1 straps taken to the outline: 41
+  [INFO RSZ-0032] Inserted 148 hold buffers.      (clock tree stage, 48 in slice-route-5)
+  before the repair: setup 0.291 ns, hold 0.082 ns, slew violators 0, capacitance violators 0
+  no sign-off limit or hold margin missed on the extraction, so the routed level goes on unchanged
+  PASS  every pin, supply wire and cell inside the outline
+  PASS  utilization 50.41% against 50%, within 45% to 50.5%
+  PASS  every pin and obstruction shape inside the outline
+
+The core is 0.41% smaller, and the hold buffers of the wider budget add
+about 2,100 um2, so utilization rises from 50.05% to 50.41%, within the
+own check's 50.5%. The detailed router ended with no violation.
+
+Sign-off's setup slack fell from +0.697 ns to +0.501 ns, and the routed
+wire length from 1,103,600 um to 1,076,900 um, both further from the
+recorded figures than the record check allows, so the first whole sign-off run of
+slice-route-6 failed only ``record``. The figures were recorded again from
+this run:
+
+::
+
+  FAIL  record       13 of 15 items passed, 0 s
+          fail setup_slack_ns: 0.50106, recorded as 0.70372 (within 0.174)
+          fail wire_length_um: 1.0769e+06, recorded as 1.1036e+06 (within 2.21e+04)
+
+The cell rows at the west and east ends still draw NWell 0.24 um and pSD
+0.07 um past the outline, as the kit's cells draw them; only pins, supply
+wiring and cell pin shapes are held inside it.
+
+The recorded run gives SIGNOFF PASS at 29 checks, with ``record`` not
+applicable while it records. The release run of the same database judges
+it too.
+
+.. list-table:: slice-route-5 against slice-route-6, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-5
+     - slice-route-6
+   * - Setup slack, slow (ns)
+     - +0.697
+     - +0.501
+   * - Hold slack, fast (ns)
+     - +0.051
+     - +0.082
+   * - Cell area (um2), utilization
+     - 403,127, 50.05%
+     - 405,286, 50.41%
+   * - Placed cells
+     - 25,068
+     - 25,129
+   * - Rows of cells
+     - 243
+     - 242
+   * - Shapes across the outline (outline report)
+     - 540
+     - 0
+   * - Skew slow / typical / fast (ns)
+     - 0.215 / 0.146 / 0.107
+     - 0.176 / 0.118 / 0.089
+   * - Static IR drop (%)
+     - 0.149
+     - 0.137
+   * - Power, sustained workload (mW)
+     - 26.8
+     - 27.0
+   * - Trunk nets off their layers (rule report)
+     - 0 of 187
+     - 0 of 188

@@ -1,17 +1,22 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is commit ``84ba5ae``. Its ``make signoff`` ran from a fresh
-clone of that commit, with an empty build folder, on this machine from
-00:04:53 to 01:41:08 UTC on 25 December 2026, 96 minutes (5,775 s), with
-``make release`` run on its databases alongside the top's sign-off. The
-machine was shared with one other run for most of that time (see the last
-section). ``make signoff`` ended with exit status 2, because the own rule
-reports of both levels fail. Everything else in it passed.
+RELEASE11_PLACEHOLDER
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``84ba5ae``, and it was not signed off. Both
+``signoff run`` verdicts were SIGNOFF PASS, but its ``make signoff`` ended
+with exit status 2, because the own rule reports of both levels failed (37
+of 187 and 127 of 529 trunk nets off their layers). Everything else in it
+passed. The run went from a fresh clone of that commit, with an empty build
+folder, from 00:04:53 to 01:41:08 UTC on 25 December 2026, 96 minutes
+(5,775 s), with ``make release`` run on its databases alongside the top's
+sign-off. The machine was shared with one other run for most of that time.
 
 Every stage database of the top had the same size as engine-route-9's, and
-every sign-off figure below equals the one in the README, which comes from
-runs slice-route-2 and engine-route-9.
+every figure below comes from runs slice-route-2 and engine-route-9.
 
 .. list-table:: Stages of the release run
    :header-rows: 1
@@ -80,7 +85,7 @@ passed at both levels.
 The own checks' verdict lines are in ``own_checks.txt`` beside this file.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``make release`` ran ``signoff run --release`` at both levels in 599 s:
 
@@ -96,7 +101,7 @@ database, above, ran them and passed. The summaries are ``bp_slice.txt`` and
 ``bp_engine.txt``.
 
 Attempts before this run
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two earlier runs of ``make signoff`` from fresh clones did not finish, and
 each led to a fix of the ``signoff`` target.
@@ -118,7 +123,7 @@ each led to a fix of the ``signoff`` target.
   record was written. Since ``84ba5ae`` the partition's make runs once.
 
 ``make signoff`` on commit ``1454160``
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran from a fresh clone of commit ``1454160`` (a checkout
 under the project's work area, so ``lock`` was compared), with an empty build
@@ -176,7 +181,7 @@ now come from this run and its ``make release``; release 1.0's figures
 above are the same.
 
 ``make signoff`` on commit ``56a8e8a``
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran from a fresh clone of commit ``56a8e8a`` with an empty
 build folder, from 10:54 to 13:44 UTC on 25 December 2026, 170 minutes
