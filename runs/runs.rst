@@ -342,6 +342,15 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 355,958
+   * - release-1.1
+     - both
+     - ``make signoff`` from a fresh clone of ``60af13b`` (156 minutes), SIGNOFF PASS at both levels, every own check passes but the top's skew at the slow corner (0.408 ns), ``make release`` PASS
+     - +0.501, +0.143 (sign-off)
+     - 0
+     - +0.082, +0.052 (sign-off)
+     - 0
+     - 0
+     - 405,286 and 355,958
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -540,3 +549,6 @@ share at the slow corner with 0.408 ns. The records are in
 ``bp_slice_route/record.rst`` and ``bp_engine_route/record.rst``. The
 excerpts, pictures, sign-off summaries and own checks in ``runs/`` now come
 from slice-route-6 and engine-route-15.
+``make signoff`` from a fresh clone of ``60af13b`` rebuilt slice-route-6 and
+engine-route-15 to the same stage databases and figures, and ``make
+release`` passed at both levels (release-1.1, in ``release/record.rst``).

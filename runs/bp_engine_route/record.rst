@@ -825,7 +825,12 @@ register (1.223 ns).
 
 Every own check passes but one. The top's registers spread 0.408 ns at the
 slow corner, against the top's 0.35 ns share (0.284 ns typical, 0.220 ns
-fast). At the clock tree stage the tree's estimated spread was 0.205 ns. On
+fast). At the clock tree stage the tree's estimated spread was 0.215 ns.
+From that estimate to the final extraction, both at nominal capacitance,
+the AXI registers moved 0.244 ns earlier, the registers around bank
+arbiter 2 and the slot control 0.05 to 0.07 ns later, and the mean 0.083 ns
+earlier, so the estimate of the AXI branch's balancing chains is the
+largest error. On
 sign-off's extraction the AXI read registers arrive earliest (4.244 ns) and
 ``u_bank_arb_2/read_addr[4]`` latest (4.652 ns), behind two ``sg13g2_buf_1``
 balancing buffers that add 0.31 ns to it alone. The next latest registers,

@@ -1,7 +1,123 @@
 Releases
 ========
 
-RELEASE11_PLACEHOLDER
+Release 1.1
+-----------
+
+Release 1.1 is commit ``60af13b``. Its ``make signoff`` ran from a fresh
+clone of that commit under the project's work area, so ``lock`` was
+compared, with an empty build folder, from 20:14:51 to 22:50:39 UTC on
+25 December 2026, 156 minutes (9,348 s). For its first 40 minutes the
+machine also ran the top's sign-off run of engine-route-15 and its own
+checks, and a CI run of the same commit.
+
+Both ``signoff run`` verdicts are SIGNOFF PASS, with ``lock`` and
+``record`` passed:
+
+::
+
+  SIGNOFF PASS bp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make signoff`` ended with exit status 2, because one own check fails: the
+top's registers spread 0.408 ns at the slow corner against the top's
+0.35 ns share of the specification. It stands in the pending list with its
+figure and what was found of its cause. Every other own check passed: the
+rule reports of both levels (0 of 188 and 0 of 495 trunk nets at fault),
+the outline and abstract of both levels with no shape across either
+outline, the partition's skew at every corner, the top's skew at the
+typical and fast corners, flat skew and insertion delay, flat timing at
+every corner and mode, the IR sum, the scan shift through all twenty
+chains and the four-state reset simulation of the RTL and the final
+netlists.
+
+::
+
+  FAIL  skew 0.408 ns, at most 0.350 ns
+  flat timing func slow: PASS, worst setup 0.037 ns, worst hold 0.228 ns
+  flat timing func fast: PASS, worst setup 1.647 ns, worst hold 0.052 ns
+  ir sum: PASS
+  PASS 20 chains, 13570 flops, every pattern out unchanged
+
+Every stage database of both levels has the digest of slice-route-6's and
+engine-route-15's, except the partition's global route database, which
+differs in 233 bytes at the same size while every later database of the
+partition is equal. The GDS files differ only in their records' dates.
+
+.. list-table:: Stages of the release run
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Result
+   * - Partition from synthesis to GDS, abstract and timing views
+     - 21:05
+     - done
+   * - Top from synthesis to GDS, abstract and timing views
+     - 21:42
+     - done
+   * - ``signoff run`` of ``bp_slice``
+     - 22:05
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run`` of ``bp_engine``
+     - 22:30
+     - SIGNOFF PASS, 31 checks
+   * - ``make views`` and own checks
+     - 22:50
+     - every own check passes but the top's skew at the slow corner
+
+.. list-table:: Figures of release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - bp_slice
+     - bp_engine
+   * - Setup WNS, slow (ns)
+     - +0.501
+     - +0.143
+   * - Hold WNS, fast (ns)
+     - +0.082
+     - +0.052
+   * - Cell area (um2)
+     - 405,286
+     - 355,958
+   * - Power, sustained workload (mW)
+     - 27.0
+     - 122.3
+   * - Skew slow / typical / fast (ns)
+     - 0.176 / 0.118 / 0.089
+     - 0.408 / 0.284 / 0.220
+   * - Flat skew and insertion delay, slow (ns)
+     -
+     - 0.408, 4.652
+   * - Flat timing, worst setup and hold (ns)
+     -
+     - +0.037 slow, +0.052 fast
+   * - IR drop VDD / VSS
+     - 0.137% / 0.126%
+     - 0.099% / 0.154%, flat 0.236% / 0.281%
+   * - Trunk nets at fault in the rule report
+     - 0 of 188
+     - 0 of 495
+
+``make release`` then ran on the same build folder, from the same clone,
+once both sign-off runs had ended. It passed at both levels in 869 s:
+
+::
+
+  SIGNOFF PASS bp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+In the release mode the top's ``drc`` did not run the kit's extra rule
+decks, with the note "the kit's extra rules were not run: this is a release
+of over 10,000 cells". The top's ordinary sign-off run of the same database,
+above, ran them and passed.
+
+``make ci`` from a fresh clone of the same commit with an empty home
+folder passed in 904 s, beside the partition's flow of this run.
+
+The own checks' verdict lines are in ``own_checks.txt`` and the release
+bars' summaries in ``bp_slice.txt`` and ``bp_engine.txt`` beside this file.
 
 Release 1.0
 -----------
@@ -177,8 +293,8 @@ in 451 s:
   SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``bp_slice.txt``, ``bp_engine.txt`` and ``own_checks.txt`` beside this file
-now come from this run and its ``make release``; release 1.0's figures
-above are the same.
+came from this run and its ``make release`` until ``56a8e8a``. Release 1.0's
+figures above are the same.
 
 ``make signoff`` on commit ``56a8e8a``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,4 +331,4 @@ had ended. It passed at both levels in 895 s, with ``lock`` compared:
   SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``bp_slice.txt``, ``bp_engine.txt`` and ``own_checks.txt`` beside this file
-now come from this run and its ``make release``.
+came from this run and its ``make release`` until release 1.1.

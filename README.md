@@ -14,7 +14,7 @@ valid/ready stream. This release uses a tile edge of 24 voxels.
 
 <img src="runs/bp_engine_route/layout_gds.png" width="640" alt="bp_engine from its GDS">
 
-The whole engine drawn from its GDS (run engine-route-13, `make -f
+The whole engine drawn from its GDS (run engine-route-15, `make -f
 flow/engine.mk engine-route-report`, Activ, GatPoly and Metal1 to Metal5):
 the four `bp_slice` partitions with their own layout, each with its two tile
 SRAMs along the die's outer edge and its logic and wiring below them, the
@@ -24,113 +24,114 @@ between the partitions and the AXI slave in the south strip.
 
 ## Status
 
-**Release 1.0 is commit `84ba5ae`.** Its figures and release run are in
-[runs/release/record.rst](runs/release/record.rst); the design has changed
-since then only in its flow scripts, as below.
+**Release 1.1 is commit `60af13b`.** `make signoff` from a fresh clone of it
+with an empty build folder took 156 minutes and ended with exit status 2,
+because one own check fails (below), and `make release` on its build passed
+at both levels ([runs/release/record.rst](runs/release/record.rst)). Both
+levels give **SIGNOFF PASS** in their whole `signoff run`: `bp_slice`
+(slice-route-6) and `bp_engine` (engine-route-15). Every own check passes
+except one: the top's own registers spread **0.408 ns** at the slow corner
+against the specification's 0.35 ns share for the top (`make
+clock-engine`), which stands open in [signoff/pending](signoff/pending).
+The flat skew over both levels is the same 0.408 ns, within the 0.6 ns of
+the specification, and sign-off's own clock check passes. The design is
+therefore not signed off in full at release 1.1.
 
-**Clock trunk on its layers.** Since commit `ce327c0` the clock trunk nets
-of both levels are routed alone on Metal4 and Metal5 at the end of global
-routing, in a session of their own, with an antenna diode beside any trunk
-pin that breaks an antenna limit, and held as special wiring while the
-detailed router, the antenna repair and the repair stage route every other
-net ([runs/bp_slice_route/record.rst](runs/bp_slice_route/record.rst),
-slice-route-5). The rule reports now count 0 of 187 trunk nets off their
-layers in the partition (slice-route-5) and 0 of 596 at the top
-(engine-route-13), and every other count of both reports is 0.
+**Release 1.0 (commit `84ba5ae`) was not signed off.** Both of its `signoff
+run` verdicts were SIGNOFF PASS, but its `make signoff` ended with exit
+status 2, because the own rule reports of both levels failed (37 of 187 and
+127 of 529 trunk nets off their layers). Commit `56a8e8a` closed that: the
+clock trunk is routed alone on Metal4 and Metal5 at the end of global
+routing and held as special wiring while every other net is routed (since
+`ce327c0`), and the repair stage reads its extraction at sign-off's
+capacitance scale. Its fresh-clone `make signoff` passed every check.
 
-**Repair stage at sign-off's capacitance.** Each level's flow ends in a
-repair stage on its own extraction (the density fill step, so part of `make
-signoff`), which repairs slew, capacitance, setup and hold when the
-extraction misses a sign-off limit, routes the changed nets again with the
-trunk held, repairs antennas and checks the result. Since commit `56a8e8a`
-it reads its extraction as sign-off does, at 1.12 times the capacitance at
-the slow corner and 0.88 times at the fast corner; at the nominal
-capacitance it had passed the top on while sign-off read -0.077 ns of setup
-on the `vox_ready` path (engine-route-12,
-[runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst)).
-engine-route-13 ran it in that form: one cell resized and one buffer added.
+**Release 1.1** corrects what a chip team reads first in the hand-off:
 
-**Sign-off.** Both levels give **SIGNOFF PASS** in their whole `signoff
-run`: `bp_slice` at 30 checks (slice-route-5,
-[runs/bp_slice_signoff/summary.txt](runs/bp_slice_signoff/summary.txt)) and
-`bp_engine` at 31 checks (engine-route-13,
-[runs/bp_engine_signoff/summary.txt](runs/bp_engine_signoff/summary.txt)),
-DRC, LVS, equivalence, crossings, gate-level bench, mutants, coverage,
-timing, electrical, IR, grid and the comparison with the recorded figures
-among them. `make signoff` from a fresh clone of commit `56a8e8a` with an
-empty build folder rebuilt both levels to the same stage databases and
-figures, passed every own check and ended with exit status 0, and `make
-release` passed at both levels on its databases (30 and 31 checks,
-[runs/release/](runs/release/)). The design is signed off at commit
-`56a8e8a`.
+* Every pin and supply shape of both levels lies inside its outline and
+  touches the edge. The partition's core leaves half a row at the south and
+  north edges (242 rows) and the top's a whole row, the TopMetal1 supply
+  straps and pins end exactly on the edges, and the south pins are placed
+  inside the edge. The outline report and the abstract read-back fail on
+  any shape across the outline.
+* Each stream port meets one buffer at its pin (1.6 to 54.8 um away), so
+  the chip's drivers see 0.004 to 0.016 pF instead of the channel wire
+  (0.09 to 0.43 pF in engine-route-13).
+* The repair stage puts a delay cell beside each register under its
+  0.05 ns hold margin. The top's hold at sign-off is +0.052 ns, where it
+  was +0.004 ns.
+* The partition's inputs hold with the top's 0.35 ns skew share of the
+  specification, where the budget had been 0.25 ns.
+* The top's timing views give `clk` the earliest and latest arrival at any
+  sink, the partitions' own clock latency included
+  ([doc/integration.rst](doc/integration.rst), Clock).
+* Generated excerpts name files relative to the checkout.
 
-**Own checks.** On both final databases every own check passes
-([runs/bp_engine_route/own_checks.txt](runs/bp_engine_route/own_checks.txt)):
-the rule reports (0, 0, 0 at both levels), the outline and abstract of both
-levels, utilization, the skew of each level, flat skew and insertion delay,
-flat timing at every corner and mode, the IR sum, the scan shift through all
-twenty chains of the final netlists and the four-state reset simulation on
-the RTL and on the final netlists of both levels.
+The records are in [runs/bp_slice_route/record.rst](runs/bp_slice_route/record.rst)
+and [runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst),
+and the run table in [runs/runs.rst](runs/runs.rst).
 
-**Weaknesses.** The top's hold at sign-off is +0.004 ns, at the fast
-corner from `row_data[21]` to the row skid buffer (four `row_data` inputs
-under +0.021 ns; engine-route-11 had +0.022 ns). The repair stage's hold
-repair, at its 0.05 ns margin, found five endpoints below the margin and
-inserted nothing, and the cause of that was not found. The flat check reads
-the same inputs at +0.046 ns. The top's tree has 596 trunk nets against 529
-in engine-route-11, and the difference was not traced. The clock tree paths
-that the top's timing views give `clk` no longer follow the clock reports
-(at the typical corner the minimum is 2.400 ns and the maximum 1.359 ns,
-rise), while those of engine-route-9 did, and the cause was not found. The
-integration notes give the register arrivals to balance on instead
-([doc/integration.rst](doc/integration.rst), Clock).
+**Weaknesses.**
 
-The specification's skew split is 0.25 ns inside a partition and 0.35 ns at
-the top, 0.6 ns flat; the reason is in the specification's Budgets table
-and in [runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst).
+* The top's skew at the slow corner, above. The AXI read registers are
+  the earliest and one register of bank arbiter 2, behind two balancing
+  buffers that the clock tree stage added on placement estimates, the
+  latest. The tree's estimated spread at the clock tree stage was 0.215 ns,
+  and the AXI branch came out 0.244 ns earlier than estimated. No repair of
+  it was tried.
+* Flat setup at the slow corner is +0.037 ns, from `vox_ready` into the
+  voxel skid buffer, the path that also sets the top's sign-off setup
+  (+0.143 ns). The 0.106 ns between the two readings was not traced.
+* The cells at the west and east ends of the rows draw NWell 0.24 um and
+  pSD 0.07 um past the outline of both levels, as the kit draws them. Only
+  pins, supply wiring and cell pin shapes are held inside the outline.
+* The top's timing views are written with the flow's nominal extraction at
+  every corner, not with sign-off's scaled extraction.
+* The trunk rule covers every clock net whose loads all pass the clock on,
+  the upper tree and its balancing chains included, so its count follows
+  the balancing: 596 nets in engine-route-13, 495 in engine-route-15.
 
-CI runs in two lanes side by side within the machine's 15 cores since commit
-`e446140`. `make ci` from a fresh clone of `7d3081d` with an empty home
-folder took 817 s on an otherwise idle machine, against the 20-minute aim,
-and 731 s from a fresh clone of `ce327c0` with a 4-thread layout run of this
-project beside it (1,192 s on an idle machine before the two lanes).
+CI runs in two lanes side by side within the machine's 15 cores. `make ci`
+from a fresh clone of `60af13b` with an empty home folder passed in 904 s,
+against the 20-minute aim, with the partition's flow of the release run
+beside it.
 
 RTL freeze is declared at commit `d4df49f`, the RTL that both levels were
 built from.
 
-The figures below come from slice-route-5 and engine-route-13, the layouts
-that commit `56a8e8a` builds, as measured by the sign-off runs and own checks
+The figures below come from slice-route-6 and engine-route-15, the layouts
+that release 1.1 builds, as measured by the sign-off runs and own checks
 named in each row ([runs/runs.rst](runs/runs.rst)).
 
 <img src="runs/bp_slice_route/layout.png" width="480" alt="routed bp_slice">
 
-The routed partition (run slice-route-5): the two tile SRAMs along its
+The routed partition (run slice-route-6): the two tile SRAMs along its
 outer edge, the logic below them, its pins on the edge that faces the centre
 column, and the Metal5 bands reserved for chip-level nets across the whole
 outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 8.6806 ns, slack at least 0 | bp_slice +0.697 ns, bp_engine +0.138 ns at sign-off; flat +0.079 ns | slice-route-5, engine-route-13 |
-| Hold, fast corner | slack at least 0 | bp_slice +0.051 ns, bp_engine +0.004 ns at sign-off; flat +0.046 ns | slice-route-5, engine-route-13 |
-| Row stream, pin to first register | about 2.8 ns | +0.345 ns of slack against 5.65 ns outside, at sign-off | engine-route-13 |
+| Core clock, slow corner, OCV 5% | 8.6806 ns, slack at least 0 | bp_slice +0.501 ns, bp_engine +0.143 ns at sign-off; flat +0.037 ns | slice-route-6, engine-route-15 |
+| Hold, fast corner | slack at least 0 | bp_slice +0.082 ns, bp_engine +0.052 ns at sign-off; flat +0.052 ns | slice-route-6, engine-route-15 |
+| Row stream, pin to first register | about 2.8 ns | +0.322 ns of slack against 5.65 ns outside, on the sign-off extraction in a session of its own | engine-route-15 |
 | Throughput | at least 7.85 updates per cycle | 8.00 | bench, test=workload |
-| Cells per partition | 17,000 planned | 19,883 after synthesis, 25,068 placed | slice-route-5 |
-| Cells of the top's own logic | 12,500 planned | 10,853 after synthesis | engine-route-13 |
-| Partition utilization | 50% | 50.05% routed | slice-route-5 |
-| Partition skew | 0.25 ns | 0.215 ns slow, 0.146 ns typical, 0.107 ns fast | slice-route-5 |
-| Top skew | 0.35 ns | 0.272 ns slow, 0.174 ns typical, 0.142 ns fast | engine-route-13 |
-| Flat skew, insertion delay | 0.6 ns, 5.1 ns | 0.330 ns, 4.657 ns at the slow corner | engine-route-13 |
-| Static IR drop | 1.5% per level, 3% flat | bp_slice 0.149%, bp_engine 0.140%; VDD 0.193%, VSS 0.289% flat | slice-route-5, engine-route-13 |
-| Clock-pin slew, typical | 150 ps | within the limit at both levels | slice-route-5, engine-route-13 |
-| Slew, capacitance, fanout | Liberty limits | clean at both levels | slice-route-5, engine-route-13 |
-| Channel between partitions | at most 40 um | 34.02 um | engine-route-13 |
-| Outline | about twice as wide as tall | 3866.88 x 1871.10 um (2.07) | engine-route-13 |
-| Rule report | 0, 0, 0 | 0, 0, 0 at both levels (reserved tracks, trunk nets, padding) | `make rules-slice rules-engine` on slice-route-5, engine-route-13 |
-| DRC, LVS | no marker | clean at both levels | slice-route-5, engine-route-13 |
+| Cells per partition | 17,000 planned | 19,883 after synthesis, 25,129 placed | slice-route-6 |
+| Cells of the top's own logic | 12,500 planned | 10,853 after synthesis | engine-route-15 |
+| Partition utilization | 50% | 50.41% routed | slice-route-6 |
+| Partition skew | 0.25 ns | 0.176 ns slow, 0.118 ns typical, 0.089 ns fast | slice-route-6 |
+| Top skew | 0.35 ns | **0.408 ns slow**, 0.284 ns typical, 0.220 ns fast | engine-route-15 |
+| Flat skew, insertion delay | 0.6 ns, 5.1 ns | 0.408 ns, 4.652 ns at the slow corner | engine-route-15 |
+| Static IR drop | 1.5% per level, 3% flat | bp_slice 0.137%, bp_engine 0.155%; VDD 0.236%, VSS 0.281% flat | slice-route-6, engine-route-15 |
+| Clock-pin slew, typical | 150 ps | within the limit at both levels | slice-route-6, engine-route-15 |
+| Slew, capacitance, fanout | Liberty limits | clean at both levels | slice-route-6, engine-route-15 |
+| Channel between partitions | at most 40 um | 34.02 um | engine-route-15 |
+| Outline | about twice as wide as tall | 3866.88 x 1871.10 um (2.07), no pin or supply shape across it | engine-route-15 |
+| Rule report | 0, 0, 0 | 0, 0, 0 at both levels (reserved tracks, trunk nets, padding) | `make rules-slice rules-engine` on slice-route-6, engine-route-15 |
+| DRC, LVS | no marker | clean at both levels | slice-route-6, engine-route-15 |
 | Scan | 4 chains per partition, 4 at the top | 20 chains, 13,570 flops, shift simulated on the final netlists | `make scan-shift-engine` |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | passed at both levels | slice-route-5, engine-route-13 |
-| Power, sustained workload | reported | bp_engine 121.6 mW, bp_slice 26.8 mW | engine-route-13, slice-route-5 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | passed at both levels | slice-route-6, engine-route-15 |
+| Power, sustained workload | reported | bp_engine 122.3 mW, bp_slice 27.0 mW | engine-route-15, slice-route-6 |
 
 Open items stand in [signoff/pending](signoff/pending).
 
