@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/engine.mk
+include flow/eco.mk
 include tests/own.mk
 include scripts/own_layout.mk
 include scripts/views.mk

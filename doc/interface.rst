@@ -309,11 +309,28 @@ access in the first ``axi_clk`` cycle after the reset is taken normally.
      - 0
      - Cycles in which a request queue head waited for a bank held by another
        partition, modulo ``2^32``.
+   * - 0x01C
+     - ``ROW_WAITS``
+     - RO
+     - 0
+     - Cycles in which the row stream offered a beat that the engine did not
+       take, modulo ``2^32``. Added by the functional ECO of release 1.2.
 
 ``CTRL`` belongs to the AXI domain and is reset by ``axi_rst_n``.
 ``STATUS.DISCARD`` and the counters belong to the core domain and are reset
 by ``rst_n``; a read returns their value in the ``clk`` cycle of the
 ``axi_clk`` edge that takes the read.
+
+``ROW_WAITS`` counts at the row stream's port registers. A ``clk`` cycle
+counts when ``row_valid`` is high and ``row_ready`` is low at the pins in
+that cycle. The port registers take both at the edge that ends the cycle,
+and the counter adds the cycle at the next edge, so a read that is taken at
+the edge that ends cycle ``m`` includes every counted cycle up to ``m-2``.
+When ``rst_n`` is low at the pin from cycle ``a`` to cycle ``b``, the
+cycles ``a`` to ``b+1`` are not counted, the register reads 0 from cycle
+``a+2`` on, and counting starts again with cycle ``b+2``. Cycle ``a-1``
+is still counted. Writes to ``ROW_WAITS`` give ``OKAY`` and change nothing,
+as for the other read-only registers.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -322,6 +339,12 @@ Requests that meet
   discarded leaves the bit set.
 - A counter that is read in the cycle in which it counts returns the old
   value.
+- A read of ``ROW_WAITS`` that is taken at the edge that ends cycle ``m``
+  returns the count of cycles up to ``m-2``, so a wait at the pins in cycle
+  ``m-1`` or ``m`` is seen only by a later read.
+- A read of ``ROW_WAITS`` that is taken while a core reset is in progress
+  returns 0 from cycle ``a+2`` of the reset on, and the transfer completes
+  normally.
 - A change of ``CTRL.SHIFT`` takes effect at the next view that a partition
   begins to compute. The four partitions are up to three views apart, so
   software changes it only while the row stream is idle and every partition
