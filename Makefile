@@ -13,12 +13,12 @@ SLICE_PLACED = $(SLICE_RESULTS)/3_place.odb
 SLICE_CI_PLACED = $(SLICE_WORK)/results/ihp-sg13g2/bp_slice/ci/3_3_place_gp.odb
 ENGINE_SYNTH = $(ENGINE_RESULTS)/1_2_yosys.v
 
-.PHONY: help ci ci-parts ci-function ci-layout bench model-test cases-check ci-signoff ci-mutants ci-mutants-slice
+.PHONY: help ci ci-parts ci-function ci-layout bench eco-bench model-test cases-check ci-signoff ci-mutants ci-mutants-slice
 .PHONY: ci-mutants-engine ci-slice-place ci-engine-synth ci-early ci-flow ci-own place signoff-early views signoff release
 
 help:
 	@echo "make ci            what CI runs: model, bench, sign-off function checks, flow through global placement, early checks"
-	@echo "make bench         the testbench runs, at TILE 24 and 28"
+	@echo "make bench         the testbench runs, at TILE 24 and 28 (make eco-bench: on the ECO's patched copy)"
 	@echo "make place         both levels through detailed placement, with reports and pictures"
 	@echo "make signoff-early signoff --early on the placed partition and the synthesized top"
 	@echo "make views         hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
@@ -33,9 +33,13 @@ cases-check:
 	python3 tests/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# testbench
+# testbench, and the same runs on the ECO's patched copy
 bench:
 	sh tb/run.sh
+
+eco-bench: eco-copy
+	cd build/eco/src && python3 -m unittest discover -s tests -t .
+	sh tb/run.sh build/eco/src build/eco/bench
 
 # sign-off function checks
 ci-signoff:
@@ -92,7 +96,7 @@ ci:
 
 ci-parts: ci-function ci-layout .WAIT ci-mutants-engine
 
-ci-function: model-test cases-check .WAIT bench .WAIT ci-signoff .WAIT ci-mutants-slice
+ci-function: model-test cases-check .WAIT bench .WAIT eco-bench .WAIT ci-signoff .WAIT ci-mutants-slice
 
 ci-layout: ci-flow ci-own ci-engine-synth .WAIT ci-early
 

@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 10,
     "plusargs": [

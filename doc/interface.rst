@@ -327,8 +327,10 @@ that cycle. The port registers take both at the edge that ends the cycle,
 and the counter adds the cycle at the next edge, so a read that is taken at
 the edge that ends cycle ``m`` includes every counted cycle up to ``m-2``.
 When ``rst_n`` is low at the pin from cycle ``a`` to cycle ``b``, the
-cycles ``a`` to ``b+1`` are not counted, the register reads 0 from cycle
-``a+2`` on, and counting starts again with cycle ``b+2``. Cycle ``a-1``
+cycles ``a`` to ``b+1`` are not counted, and a read taken at the edge that
+ends any cycle from ``a+2`` to ``b+3`` returns 0. Counting starts again
+with cycle ``b+2``, which a read first sees at the edge that ends cycle
+``b+4``. Cycle ``a-1``
 is still counted. Writes to ``ROW_WAITS`` give ``OKAY`` and change nothing,
 as for the other read-only registers.
 
@@ -343,8 +345,8 @@ Requests that meet
   returns the count of cycles up to ``m-2``, so a wait at the pins in cycle
   ``m-1`` or ``m`` is seen only by a later read.
 - A read of ``ROW_WAITS`` that is taken while a core reset is in progress
-  returns 0 from cycle ``a+2`` of the reset on, and the transfer completes
-  normally.
+  returns 0 when its edge ends cycle ``a+2`` or a later one, and the
+  transfer completes normally.
 - A change of ``CTRL.SHIFT`` takes effect at the next view that a partition
   begins to compute. The four partitions are up to three views apart, so
   software changes it only while the row stream is idle and every partition

@@ -1,21 +1,24 @@
 #!/bin/sh
 set -u
 
-out=build/bench
+# optional source root, such as the ECO's patched copy build/eco/src, and output folder
+src=${1:+$1/}
+out=${2:-build/bench}
 period=8.6806
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-rtl="rtl/bp_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/bp_pkg.sv$')"
-models="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/sg13g2_slgcp_1.v"
+rtl="${src}rtl/bp_pkg.sv $(ls ${src}rtl/*.sv | grep -v "^${src}rtl/bp_pkg.sv\$")"
+models="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v ${src}tb/sg13g2_slgcp_1.v"
+cases=${src:++cases=${src}tests/cases}
 
 mkdir -p $out/logs
 
 # the kit's SRAM model has a width warning of its own
 # both models build at once with three compile jobs each, since one large file of the bench takes most of either build
 verilator --binary --timing -DFUNCTIONAL -Wno-fatal --build-jobs 3 --top-module bp_engine_tb -Mdir $out/obj \
-  $rtl $models tb/bp_engine_tb.sv > $out/logs/build.log 2>&1 &
+  $rtl $models ${src}tb/bp_engine_tb.sv > $out/logs/build.log 2>&1 &
 build=$!
 verilator --binary --timing -DFUNCTIONAL -DBP_TILE=28 -Wno-fatal --build-jobs 3 --top-module bp_engine_tb -Mdir $out/obj_tile28 \
-  $rtl $models tb/bp_engine_tb.sv > $out/logs/build_tile28.log 2>&1 &
+  $rtl $models ${src}tb/bp_engine_tb.sv > $out/logs/build_tile28.log 2>&1 &
 build_tile28=$!
 built=yes
 wait $build || { tail -20 $out/logs/build.log; built=no; }
@@ -30,7 +33,7 @@ run() {
   shift
   name=$(echo "$*" | sed 's/+//g; s/=/_/g; s/ /./g')
   start=$(date +%s.%N)
-  $binary "$@" +period_ns=$period > $out/logs/$name.log 2>&1
+  $binary "$@" $cases +period_ns=$period > $out/logs/$name.log 2>&1
   status=$?
   end=$(date +%s.%N)
   last=$(grep -v '^- ' $out/logs/$name.log | tail -1)
