@@ -8,7 +8,7 @@ VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 views_results = $(VIEWS_ROOT)/build/flow/$1/results/ihp-sg13g2/$1/base
 
-.PHONY: views views-files
+.PHONY: views views-files views-eco-files
 
 # hand-off views of both levels. The flows first bring each level to GDS and write its abstract and timing
 # views. VIEWS_FLOW=0 takes the final databases and the flows' views as they stand, so that no flow stage starts.
@@ -29,44 +29,55 @@ endef
 # sign-off run, and make views must follow it.
 VIEWS_SIGNOFF_slow := slow_1p08V_125C
 VIEWS_SIGNOFF_fast := fast_1p32V_m40C
+# each set of views: its folder, the level's name, its flow results and its sign-off run. the ECO's top has a
+# set of its own beside the released one.
 define views_level
-VIEWS_FILES += $(addprefix $(VIEWS_DIR)/$1/,$1.gds $1.lef $(foreach corner,$(VIEWS_CORNERS),$1_$(corner).lib) \
-  $1.v $1_pg.v $1_typ.spef $1_slow.spef $1_fast.spef $(foreach mode,$(VIEWS_MODES),$1_$(mode).sdc))
+VIEWS_FILES += $(addprefix $(VIEWS_DIR)/$1/,$2.gds $2.lef $(foreach corner,$(VIEWS_CORNERS),$2_$(corner).lib) \
+  $2.v $2_pg.v $2_typ.spef $2_slow.spef $2_fast.spef $(foreach mode,$(VIEWS_MODES),$2_$(mode).sdc))
 
-$(VIEWS_DIR)/$1/%: VIEWS_DATABASE = $(call views_results,$1)/6_final.odb
+$(VIEWS_DIR)/$1/%: VIEWS_DATABASE = $3/6_final.odb
 
-$(VIEWS_DIR)/$1/$1.gds: $(call views_results,$1)/6_final.gds $(call views_results,$1)/6_final.odb
+$(VIEWS_DIR)/$1/$2.gds: $3/6_final.gds $3/6_final.odb
 	$$(views_copy)
 
-$(VIEWS_DIR)/$1/$1.lef: $(call views_results,$1)/$1.lef $(call views_results,$1)/6_final.odb
+$(VIEWS_DIR)/$1/$2.lef: $3/$2.lef $3/6_final.odb
 	$$(views_copy)
 
-$(VIEWS_DIR)/$1/$1_%.lib: $(call views_results,$1)/$1_%.lib $(call views_results,$1)/6_final.odb
+$(VIEWS_DIR)/$1/$2_%.lib: $3/$2_%.lib $3/6_final.odb
 	$$(views_copy)
 
-$(VIEWS_DIR)/$1/$1.v: $(call views_results,$1)/6_final.v $(call views_results,$1)/6_final.odb
+$(VIEWS_DIR)/$1/$2.v: $3/6_final.v $3/6_final.odb
 	$$(views_copy)
 
-$(VIEWS_DIR)/$1/$1_typ.spef: $(call views_results,$1)/6_final.spef $(call views_results,$1)/6_final.odb
+$(VIEWS_DIR)/$1/$2_typ.spef: $3/6_final.spef $3/6_final.odb
 	$$(views_copy)
 
-$(VIEWS_DIR)/$1/$1_slow.spef $(VIEWS_DIR)/$1/$1_fast.spef: $(VIEWS_DIR)/$1/$1_%.spef: $(call views_results,$1)/6_final.odb
+$(VIEWS_DIR)/$1/$2_slow.spef $(VIEWS_DIR)/$1/$2_fast.spef: $(VIEWS_DIR)/$1/$2_%.spef: $3/6_final.odb
 	@mkdir -p $$(@D)
-	@source=$(VIEWS_ROOT)/build/signoff/$1/parasitics/$$(VIEWS_SIGNOFF_$$*).spef; \
+	@source=$4/parasitics/$$(VIEWS_SIGNOFF_$$*).spef; \
 	if [ ! -s $$$$source ] || [ $$$$source -ot $$< ]; then echo "no sign-off extraction of $1 newer than its final database: $$$$source"; exit 1; fi; \
 	cp $$$$source $$@
 
-$(VIEWS_DIR)/$1/$1_pg.v: $(call views_results,$1)/6_final.odb $(VIEWS_SCRIPTS)/views_netlist.tcl
+$(VIEWS_DIR)/$1/$2_pg.v: $3/6_final.odb $(VIEWS_SCRIPTS)/views_netlist.tcl
 	@mkdir -p $$(@D) $(VIEWS_DIR)/logs
 	VIEWS_ODB=$$< VIEWS_NETLIST=$$@.new $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_netlist.tcl \
 	  > $(VIEWS_DIR)/logs/$1_pg.log 2>&1 || { cat $(VIEWS_DIR)/logs/$1_pg.log; exit 1; }
 	mv $$@.new $$@
 
-$(VIEWS_DIR)/$1/$1_%.sdc: $(VIEWS_CONSTRAINTS)/$1_%.sdc
+$(VIEWS_DIR)/$1/$2_%.sdc: $(VIEWS_CONSTRAINTS)/$2_%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level),$(level),$(call views_results,$(level)),$(VIEWS_ROOT)/build/signoff/$(level))))
+
+# the ECO's top, written from the eco variant of the top's flow and its own sign-off run
+VIEWS_ECO_RESULTS := $(VIEWS_ROOT)/build/flow/bp_engine/results/ihp-sg13g2/bp_engine/eco
+$(eval $(call views_level,bp_engine_eco,bp_engine,$(VIEWS_ECO_RESULTS),$(VIEWS_ROOT)/build/signoff/bp_engine_eco))
+VIEWS_ECO_FILES := $(filter $(VIEWS_DIR)/bp_engine_eco/%,$(VIEWS_FILES))
+VIEWS_FILES := $(filter-out $(VIEWS_DIR)/bp_engine_eco/%,$(VIEWS_FILES))
 
 views-files: $(VIEWS_FILES)
 	@echo "views of $(VIEWS_LEVELS) in $(VIEWS_DIR)"
+
+views-eco-files: $(VIEWS_ECO_FILES)
+	@echo "views of the ECO's top in $(VIEWS_DIR)/bp_engine_eco"
