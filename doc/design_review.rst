@@ -368,3 +368,57 @@ make target.
        the partitions' own latency included, after the model is written.
      - engine-route-15's views against the clock arrivals, in the
        integration notes (Clock).
+   * - S20
+     - The top's registers spread 0.408 ns at the slow corner against its
+       0.35 ns share. The clock tree stage had put single ``sg13g2_buf_1``
+       balancing cells on one southern branch on placement estimates, and
+       on the extraction each added 0.12 to 0.17 ns, so 548 registers came
+       out 0.16 ns after the rest (engine-route-15).
+     - medium
+     - A step before the repair stage times the routed top's own
+       extraction at sign-off's scale and takes out chain cells whose
+       registers are all late, joining their two trunk nets over a Metal1
+       strap so that no trunk net is routed again.
+     - engine-route-16: three cells out, skew 0.288 ns at the slow corner
+       (``make clock-engine``), rule report 0 trunk nets at fault.
+   * - S21
+     - ROW_WAITS counts at the row skid's port registers at the west edge,
+       and its counter sits beside the AXI slave in the south strip, about
+       0.9 mm away. Wiring both port registers' outputs there adds a long
+       load to the row stream's first-register paths.
+     - medium
+     - The count gate of the patched synthesis stands beside the row skid,
+       so each released net sees one gate input, and only its output runs
+       to the south strip.
+     - engine-eco-2: setup at the slow corner +0.153 ns against +0.156 ns
+       before, on the same ``vox_ready`` path.
+   * - S22
+     - With the late reset of the other counters, ROW_WAITS would leave
+       reset two cycles after the port registers that it watches, and lose
+       the waits of those cycles after every core reset.
+     - low
+     - The counter is reset with the port registers, by the core reset's
+       first register. The interface manual gives the counted cycles
+       around a reset exactly.
+     - ``test=reset_core``: eight core resets with reads in every cycle
+       around them; the late-reset mutation fails it.
+   * - S23
+     - The nearest leaf buffers of the ``clk`` tree with spare fanout lay
+       about 600 um from the new counter, and hanging its flops there broke
+       sign-off's clock transition limit (210.66 ps at 14 pins in the
+       ECO's first trial).
+     - medium
+     - Four new leaf buffers, each for eight flops, hang from spare pins of
+       three leaf buffers within 150 um.
+     - engine-eco-2: sign-off ``clocks`` and ``electrical`` pass, top skew
+       by ``make eco-own``.
+   * - S24
+     - The ECO reused released nets that equalled the patched synthesis's
+       nets on 131,072 random vectors. Five counter-read registers failed
+       the equivalence proof, since their nets differed only under a long
+       carry.
+     - high
+     - A released net is reused only when it depends on the same boundary
+       points, at most 16, and equals the new net on every assignment of
+       them.
+     - engine-eco-1 and engine-eco-2: sign-off ``equiv`` passes.

@@ -1,17 +1,30 @@
 name,figure,value
 bp_engine,bench_updates_per_cycle,8
-bp_engine,cell_area_um2,355958
+bp_engine,cell_area_um2,355936
 bp_engine,core_area_um2,7.20609e+06
 bp_engine,die_area_um2,7.23532e+06
 bp_engine,excepted_endpoints,0
 bp_engine,exceptions,2
 bp_engine,hold_slack_ns,0.052116
 bp_engine,period_ns,8.6806
-bp_engine,power_mw,121.416
-bp_engine,setup_slack_ns,0.142842
+bp_engine,power_mw,122.32
+bp_engine,setup_slack_ns,0.156387
 bp_engine,synth_cells,10853
 bp_engine,timed_endpoints,12692
-bp_engine,wire_length_um,1.55837e+06
+bp_engine,wire_length_um,1.55838e+06
+bp_engine_eco,bench_updates_per_cycle,8
+bp_engine_eco,cell_area_um2,360476
+bp_engine_eco,core_area_um2,7.20609e+06
+bp_engine_eco,die_area_um2,7.23532e+06
+bp_engine_eco,excepted_endpoints,0
+bp_engine_eco,exceptions,2
+bp_engine_eco,hold_slack_ns,0.052145
+bp_engine_eco,period_ns,8.6806
+bp_engine_eco,power_mw,122.597
+bp_engine_eco,setup_slack_ns,0.15339
+bp_engine_eco,synth_cells,11103
+bp_engine_eco,timed_endpoints,12820
+bp_engine_eco,wire_length_um,1.59226e+06
 bp_slice,bench_updates_per_cycle,8
 bp_slice,cell_area_um2,405286
 bp_slice,core_area_um2,1.40156e+06
