@@ -11,11 +11,15 @@ edge of the centre column. Bands on Metal5 are kept free of the block's own
 wires over the whole outline, so that chip-level nets can cross it.
 
 The figures below come from the routed top of run engine-route-15 and the
-routed partition of run slice-route-6, as listed in Runs. The tables of the
-outline, pins, input capacitance, scan chains, shift results and band grid
-were first measured on engine-route-3 and slice-route-1. They were measured
-again on engine-route-15 and slice-route-6 from the same kind of report, and
-their captions name these runs. What is seen at the ports and registers is
+routed partition of run slice-route-6, as listed in Runs, except where a
+caption names engine-route-16 or engine-eco-2. engine-route-16 is
+engine-route-15's routes through the clock skew step and the repair stage,
+and engine-eco-2 is the ``ROW_WAITS`` ECO on engine-route-16 (see
+Engineering change). Neither moves a pin, a supply shape or the outline,
+which the ECO's frozen table checks. The tables of the outline, pins,
+input capacitance and band grid were first measured on engine-route-3 and
+slice-route-1, and again on engine-route-15 and slice-route-6 from the same
+kind of report, and their captions name these runs. What is seen at the ports and registers is
 given in the Interface of Amudarya-BP, and only what the chip must do about
 it is repeated here.
 
@@ -74,6 +78,18 @@ partitions and the SRAMs.
      - ``bp_engine_func.sdc``, ``bp_engine_shift.sdc``
      - The constraints of the two modes, as sign-off reads them.
 
+From release 1.2 on, the hand-off is the ECO's top. ``make signoff`` also
+writes its views with the same files and the same methods into
+``build/views/bp_engine_eco``, from the ECO's final database and its own
+sign-off run. The views in ``build/views/bp_engine`` then belong to the
+released top without ``ROW_WAITS`` (engine-route-16). The ECO keeps the
+pins, their order and the outline, so the abstract is the same in all but
+its obstructions, which cover the whole outline in both. The timing views
+differ in the AXI read arcs and in the clock tree paths (see Clock), and
+the netlists in the ECO's cells and in the length of the chain on
+``scan_in[19]`` (see Scan). Release 1.1's views are those of
+engine-route-15.
+
 The slow and fast parasitics exist only after the level's sign-off run, and
 ``make views`` stops when that run's extraction is older than the final
 database. ``make signoff`` therefore runs the sign-off of both levels first
@@ -106,10 +122,10 @@ are related to ``clk``.
 The top's sign-off times each partition by its timing view, and the own
 flat check (``make flat-timing``) times both levels' netlists together with
 each level's sign-off extraction. Their worst slacks in the functional mode
-of engine-route-15 with slice-route-6 lie within 0.11 ns of each other. The
+of engine-eco-2 with slice-route-6 lie within 0.12 ns of each other. The
 two columns are the worst endpoints of each analysis, not the same path.
 
-.. list-table:: Worst slack, sign-off with the partition's views against flat timing, func, engine-route-15 with slice-route-6 (ns)
+.. list-table:: Worst slack, sign-off with the partition's views against flat timing, func, engine-eco-2 with slice-route-6 (ns)
    :header-rows: 1
 
    * - Corner
@@ -118,23 +134,23 @@ two columns are the worst endpoints of each analysis, not the same path.
      - Hold, views
      - Hold, flat
    * - slow
-     - +0.143
-     - +0.037
-     - +0.328
+     - +0.153
+     - +0.039
+     - +0.322
      - +0.228
    * - typical
-     - +1.189
-     - +1.112
+     - +1.195
+     - +1.113
      - +0.165
-     - +0.132
+     - +0.139
    * - fast
-     - +1.703
-     - +1.647
+     - +1.707
+     - +1.648
      - +0.052
      - +0.052
 
 The worst setup of both analyses at the slow corner is the ``vox_ready``
-input into the voxel skid buffer, which flat timing reads 0.106 ns lower
+input into the voxel skid buffer, which flat timing reads 0.114 ns lower
 than the top's sign-off. The cause of that difference was not traced.
 
 Outline and placement
@@ -269,7 +285,7 @@ the roots of the top's own tree. ``axi_clk`` is ``clk`` through the clock
 gate ``sg13g2_slgcp_1`` and is a branch of the same tree, balanced with it.
 The chip supplies one clock pin only.
 
-.. list-table:: Clock arrival from the clk pin, engine-route-15 with slice-route-6, sign-off extraction (ns)
+.. list-table:: Clock arrival from the clk pin, engine-eco-2 with slice-route-6, sign-off extraction (ns)
    :header-rows: 1
 
    * - Corner
@@ -280,37 +296,40 @@ The chip supplies one clock pin only.
      - Flat, latest
      - Flat skew
    * - slow
-     - 4.244
-     - 4.357
-     - 4.652
-     - 0.408
-     - 4.652
-     - 0.408
+     - 4.252
+     - 4.348
+     - 4.582
+     - 0.330
+     - 4.582
+     - 0.330
    * - typical
      - 2.699
-     - 2.768
-     - 2.983
-     - 0.284
-     - 2.983
-     - 0.284
+     - 2.762
+     - 2.933
+     - 0.234
+     - 2.933
+     - 0.234
    * - fast
      - 1.826
-     - 1.884
-     - 2.046
-     - 0.220
-     - 2.046
-     - 0.220
+     - 1.880
+     - 2.016
+     - 0.190
+     - 2.016
+     - 0.190
 
-The top's registers are its 2,778 registers of ``clk`` and ``axi_clk``
-(``make clock-engine``). The flat figures take all 13,570 registers of both
-levels (``make clock-flat``), and at every corner both the earliest and the
-latest of them are top registers. The limits are 0.35 ns of skew at the
-top, 0.6 ns flat and 5.1 ns of flat insertion delay. At the slow corner the
-top's registers miss their 0.35 ns share: the earliest are those of the AXI
-slave, behind its two clock gates in the south strip, and the latest is
-``u_bank_arb_2/read_addr[4]``, behind two balancing buffers. This is an
-open item of release 1.1. The partitions' clock pins see the clock at
-2.161 to 2.196 ns at the slow corner.
+The top's registers are its 2,810 registers of ``clk`` and ``axi_clk``
+(``make eco-own``, which runs ``make clock-engine`` on the ECO's database).
+The flat figures take all 13,602 registers of both levels (``make
+clock-flat``), and at every corner both the earliest and the latest of them
+are top registers. The limits are 0.35 ns of skew at the top, 0.6 ns flat
+and 5.1 ns of flat insertion delay. The earliest registers are those of the
+AXI slave, behind its two clock gates in the south strip, and the latest
+are the ECO's ``u_row_waits_counter`` flops, behind their own leaf
+buffers. Without the ECO (engine-route-16) the top's registers spread
+0.288, 0.201 and 0.166 ns at the slow, typical and fast corners, and in
+release 1.1 (engine-route-15) 0.408 ns at the slow corner, over the top's
+share. The partitions' clock pins see the clock at 2.162 to 2.197 ns at the
+slow corner.
 
 The port budgets count from the mean arrival at the top's registers, so the
 budgets hold when the chip's registers that face the block's ports are
@@ -322,7 +341,7 @@ from its view added at its clock pin. ``write_timing_model`` chooses those
 sinks by that sum but writes the arrival at the pin alone, so the flow
 writes the sums into the views itself and logs the sink of each.
 
-.. list-table:: Clock tree paths of clk in the timing views of engine-route-15 (ns)
+.. list-table:: Clock tree paths of clk in the timing views of engine-eco-2 (ns)
    :header-rows: 1
 
    * - Corner
@@ -330,17 +349,22 @@ writes the sums into the views itself and logs the sink of each.
      - ``max_clock_tree_path``, rise and fall
      - Earliest and latest sink
    * - slow
-     - 3.659, 3.825
-     - 4.497, 4.663
-     - ``u_bank_sram_2`` clock pin (rise) and ``u_slice_3`` (fall), then ``u_bank_arb_2/read_addr[4]``
+     - 3.659, 3.824
+     - 4.424, 4.608
+     - ``u_bank_sram_2`` clock pin (rise) and ``u_slice_3`` (fall), then ``u_row_waits_counter/value[21]``
    * - typical
      - 2.350, 2.462
-     - 2.934, 3.051
-     - ``u_bank_sram_2`` clock pin, then ``u_bank_arb_2/read_addr[4]``
+     - 2.884, 3.016
+     - ``u_bank_sram_2`` clock pin, then ``u_row_waits_counter/value[21]``
    * - fast
      - 1.629, 1.686
-     - 2.054, 2.118
-     - ``u_bank_sram_2`` clock pin, then ``u_bank_arb_2/read_addr[4]``
+     - 2.024, 2.097
+     - ``u_bank_sram_2`` clock pin, then ``u_row_waits_counter/value[21]``
+
+The views of engine-route-16 give the same earliest paths and, at the
+latest sink ``u_xbar/bank_data[113]``, 4.381 and 4.558 ns at the slow
+corner, 2.851 and 2.979 ns at the typical corner and 1.997 and 2.068 ns at
+the fast corner.
 
 The views are written from the flow's own extraction at nominal
 capacitance and without a driving cell on ``clk``, so their latest arrival
@@ -509,11 +533,11 @@ registered in the block. They run through both levels as buffered nets,
 and ``scan_en`` and ``test_mode`` must stay static through each mode.
 
 Shift runs at 20 MHz on ``clk`` (50 ns) with ``test_mode`` and ``scan_en``
-at 1. The longest chain takes 695 shift cycles, 34.75 us per load at that
-rate. The constraints define the functional and shift modes only, so no
+at 1. The longest chain of the ECO's top takes 727 shift cycles, 36.35 us
+per load at that rate (695 cycles without the ECO). The constraints define the functional and shift modes only, so no
 capture mode is timed.
 
-.. list-table:: Scan chains of engine-route-15 and slice-route-6 (``make scan-shift-engine``)
+.. list-table:: Scan chains of engine-eco-2 and slice-route-6 (``make eco-own``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -533,11 +557,13 @@ capture mode is timed.
      - 674, 675, 674, 675
    * - 16 to 19
      - the top's own registers
-     - 694, 695, 694, 695
+     - 694, 695, 694, 727
 
-Every one of the 13,570 flops is a scan flop on one of the twenty chains,
-and a shift of 1,870 cycles through all of them on the final netlists
-returned every pattern unchanged.
+The ECO's 32 counter flops form one segment of the chain on
+``scan_in[19]``, which has 695 flops without them (engine-route-16). Every
+one of the 13,602 flops is a scan flop on one of the twenty chains, and a
+shift through all of them on the ECO's final netlist returned every
+pattern unchanged, as did the shift of the 13,570 flops of engine-route-16.
 
 .. list-table:: Shift-mode results of engine-route-15 with slice-route-6
    :header-rows: 1
@@ -721,16 +747,31 @@ Estimates
      - Not checked at either level.
      - slice-route-6, engine-route-15
 
+Engineering change
+------------------
+
+Release 1.2 adds the ``ROW_WAITS`` register at offset 0x01C (Interface of
+Amudarya-BP, Setup) by a functional ECO on the routed top. Nothing else
+changes at the ports or registers, and the partitions, their views and
+their GDS are those of slice-route-6. The ECO's database keeps the released
+top's pins, pin order, outline and the placement of every released cell.
+It removes 174 cells of the AXI slave's read and response logic, adds 482
+cells, mostly in the south strip beside the AXI slave, and reroutes 923
+nets (engine-eco-2). The chip must take the ECO's views as a whole, since
+the released top's timing views, netlist and GDS no longer match it. A
+chip-level test program must allow for 727 flops on the chain of
+``scan_in[19]``.
+
 Open items
 ----------
 
-The whole sign-off run of each level ends SIGNOFF PASS, that of the top on
-engine-route-15 and that of the partition on slice-route-6. The project's
-rule reports pass on both databases, with 0 of 495 trunk nets at fault at
-the top and 0 of 188 in the partition, and every other count at 0. Every
-own check passes except the top's skew at the slow corner, which stands in
-the project's pending list. The table below holds what the chip must still
-take care of.
+The whole sign-off run of each level ends SIGNOFF PASS: the partition on
+slice-route-6, the released top on engine-route-16 and the ECO's top on
+engine-eco-2, each in the working build. The project's rule reports pass on
+all three databases, with 0 of 492 trunk nets at fault at the top and 0 of
+188 in the partition, and every other count at 0, and every own check
+passes. Release 1.2, which repeats these runs from a fresh clone, has not
+been run yet. The table below holds what the chip must still take care of.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -739,13 +780,6 @@ take care of.
    * - Item
      - Figure
      - Effect at the chip
-   * - Top's skew at the slow corner
-     - 0.408 ns over the top's registers against its 0.35 ns share, and the
-       same flat, within 0.6 ns (``make clock-engine clock-flat``,
-       engine-route-15). The AXI read registers are the earliest and
-       ``u_bank_arb_2/read_addr[4]`` the latest.
-     - None at the ports, whose budgets count from the mean arrival and
-       whose registers lie within 0.3 ns of it (sign-off's clocks check).
    * - Row ends past the outline
      - The cells at the west and east ends of the rows draw NWell 0.24 um
        and pSD 0.07 um past the outline of both levels, as the kit draws

@@ -351,6 +351,33 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 405,286 and 355,958
+   * - engine-route-16
+     - bp_engine
+     - engine-route-15's routes through the finish stage with the clock skew step (three chain cells out), whole sign-off run
+     - +0.156 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 355,936
+   * - engine-eco-1
+     - bp_engine (ECO)
+     - ROW_WAITS ECO on engine-route-15, trials of the stage, frozen, equiv, timing, layout and decks
+     - +0.139 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - not read
+   * - engine-eco-2
+     - bp_engine (ECO)
+     - ROW_WAITS ECO on engine-route-16: 174 cells removed, 482 added, 0 moved, 923 nets rerouted, whole sign-off run
+     - +0.153 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 360,476
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -552,3 +579,19 @@ from slice-route-6 and engine-route-15.
 ``make signoff`` from a fresh clone of ``60af13b`` rebuilt slice-route-6 and
 engine-route-15 to the same stage databases and figures, and ``make
 release`` passed at both levels (release-1.1, in ``release/record.rst``).
+
+Clock skew and the ROW_WAITS ECO: engine-route-16 and engine-eco-2
+------------------------------------------------------------------
+
+The top's skew at the slow corner, 0.408 ns in engine-route-15, came from
+single balancing buffers that the clock tree stage had put on one southern
+branch on placement estimates. A step before the repair stage now takes
+such chain cells out on the routed top's own extraction, and
+engine-route-16, engine-route-15's routes through the new finish stage,
+spreads 0.288 ns at the slow corner and signs off with every own check
+passing (``bp_engine_route/record.rst``). The ROW_WAITS register was then
+added as a functional ECO on the routed top, first on engine-route-15
+(engine-eco-1, where the net reuse and the clock hookup were corrected)
+and then on engine-route-16 (engine-eco-2), which gives SIGNOFF PASS with
+its frozen table and goals (``bp_engine_eco/record.rst``). Both ran in the
+working build, not from a fresh clone.

@@ -881,5 +881,90 @@ corner and mode, with +0.037 ns of setup at the slow corner on the
      - 121.6
      - 122.3
 
+engine-route-16
+---------------
+
+The tree's own timing was read on sign-off's slow extraction of
+engine-route-15, without derates. Under the clock tree stage's root
+``clkbuf_regs_1_``, its southern branch holds 548 registers at 4.375 to
+4.652 ns (mean 4.490 ns), against a mean of 4.323 ns for the 1,659
+registers of the main tree. That branch carries single ``sg13g2_buf_1``
+balancing cells, which the tree stage put in on placement estimates, and on
+the extraction each adds far more than intended: ``clk_pad6101`` 0.170 ns
+for 34 registers, ``u_bank_arb_2/read_addr[4]`` among them, ``clk_pad6037``
+0.169 ns for 29 and ``clk_pad6100`` 0.116 ns for 292. The AXI read
+registers, the earliest at 4.244 ns, sit behind the trunk and both clock
+gates, and a delay cell on their upper nets would make a trunk net without
+the trunk rule, so they were left alone.
+
+A step before the repair stage (``clock_skew.tcl``) now extracts the routed
+top, times it at the slow corner as the clock report does
+(``clock_skew_select.tcl``), and takes out, one at a time, the chain cell on
+the latest register's path whose registers all stay at least 0.02 ns after
+the earliest, while the spread is above 0.25 ns. A cell that goes joins its
+two trunk nets, their routed wires kept as they are and joined by a Metal1
+strap inside the cell's outline, so no trunk net is routed again. The
+vacated sites are filled after the repair. Two trials in a copy of the
+build stopped in the repair's ``repair_design`` (EST-0104), because fill
+cells placed before it were taken out again, and the step now fills after
+the repair. The third trial, at 4 threads, gave the figures that
+engine-route-16 repeats at the flow's 8 threads:
+
+::
+
+  clock skew before: 2778 registers, 4.244 to 4.652 ns, spread 0.408 ns
+  clock chain cell clk_pad6101 (sg13g2_buf_1) out: 34 registers 0.170 ns earlier, latest 4.549 ns
+  clock chain cell clk_pad6037 (sg13g2_buf_1) out: 29 registers 0.169 ns earlier, latest 4.536 ns
+  clock chain cell clk_pad6100 (sg13g2_buf_1) out: 292 registers 0.116 ns earlier, latest 4.532 ns
+  clock skew expected: 4.244 to 4.532 ns, spread 0.288 ns, 3 chain cells out
+
+The next cells would have taken registers within the guard of the AXI
+registers, so the step stopped short of its 0.25 ns aim. The repair then
+read the same figures as on engine-route-15 and put in the same 16 delay
+cells. engine-route-16 is engine-route-15's routed database through the
+new finish stage, with every earlier stage unchanged. Its whole sign-off
+run gives SIGNOFF PASS at 30 checks (``record`` written with
+``--record``), and every own check passes:
+
+::
+
+  PASS  skew 0.288 ns, at most 0.350 ns
+  PASS  insertion delay 4.554 ns, at most 5.100 ns
+  PASS  skew 0.310 ns, at most 0.600 ns
+  flat timing func slow: PASS, worst setup 0.040 ns, worst hold 0.228 ns
+  flat timing func fast: PASS, worst setup 1.649 ns, worst hold 0.052 ns
+  0 of 492 trunk nets at fault
+
+.. list-table:: engine-route-15 against engine-route-16, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - engine-route-15
+     - engine-route-16
+   * - Setup WNS, slow (ns)
+     - +0.143
+     - +0.156
+   * - Hold WNS, fast (ns)
+     - +0.052
+     - +0.052
+   * - Flat setup and hold (ns)
+     - +0.037, +0.052
+     - +0.040, +0.052
+   * - Top's registers, skew slow / typical / fast (ns)
+     - 0.408 / 0.284 / 0.220
+     - 0.288 / 0.201 / 0.166
+   * - Flat skew and insertion delay, slow (ns)
+     - 0.408, 4.652
+     - 0.310, 4.554
+   * - Trunk nets at fault in the rule report
+     - 0 of 495
+     - 0 of 492
+   * - Cell area (um2)
+     - 355,958
+     - 355,936
+   * - Power, sustained workload (mW)
+     - 122.3
+     - 122.3
+
 The excerpts, pictures and own checks in this folder come from
-engine-route-15 and slice-route-6.
+engine-route-16 and slice-route-6.
