@@ -330,9 +330,8 @@ When ``rst_n`` is low at the pin from cycle ``a`` to cycle ``b``, the
 cycles ``a`` to ``b+1`` are not counted, and a read taken at the edge that
 ends any cycle from ``a+2`` to ``b+3`` returns 0. Counting starts again
 with cycle ``b+2``, which a read first sees at the edge that ends cycle
-``b+4``. Cycle ``a-1``
-is still counted. Writes to ``ROW_WAITS`` give ``OKAY`` and change nothing,
-as for the other read-only registers.
+``b+4``. Cycle ``a-1`` is still counted. Writes to ``ROW_WAITS`` give
+``OKAY`` and change nothing, as for the other read-only registers.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -5,6 +5,7 @@
 # strap inside the cell's outline, so that no trunk net is routed again.
 source $::env(RULES_DIR)/rules_trunk_ndr.tcl
 source $::env(RULES_DIR)/trunk_route.tcl
+source $::env(ENGINE_DIR)/clock_skew_pins.tcl
 set block [ord::get_db_block]
 
 set ::env(ECO_EXTRACT_ODB) $::env(RESULTS_DIR)/5_route.odb
@@ -26,35 +27,6 @@ foreach name [split [string trim [read $names]] \n] {
   }
 }
 close $names
-
-proc skew_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# the point at which a routed wire comes down to a pin on Metal1: the detailed router's wires name no pins
-proc skew_access { ops iterm } {
-  set box [$iterm getBBox]
-  set layer ""
-  foreach op $ops {
-    switch -- [lindex $op 0] {
-      PATH { set layer [lindex $op 2] }
-      POINT - POINT_EXT { lassign [lrange $op 2 3] x y }
-      TECH_VIA - VIA {
-        if { $layer eq "Metal1" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
-          return [list $x $y]
-        }
-        set layer ""
-      }
-    }
-  }
-  return {}
-}
 
 # each cell out: its output net's load joins the input net, and the input net's wire takes the output net's
 # wire and a Metal1 strap between the two pin access points. the wire is written op for op as the trunk hold

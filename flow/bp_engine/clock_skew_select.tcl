@@ -6,6 +6,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(RULES_DIR)/rules_trunk_ndr.tcl
 source $::env(RULES_DIR)/trunk_route.tcl
+source $::env(ENGINE_DIR)/clock_skew_pins.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_FLOW_SDC)
 
@@ -60,38 +61,9 @@ proc skew_driver { net } {
   return "NULL"
 }
 
-proc skew_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 proc skew_trunk { net } {
   set rule [$net getNonDefaultRule]
   return [expr { $rule ne "NULL" && [$rule getName] eq $::trunk_ndr_name }]
-}
-
-# the point at which a routed wire comes down to a pin on Metal1: the detailed router's wires name no pins
-proc skew_access { ops iterm } {
-  set box [$iterm getBBox]
-  set layer ""
-  foreach op $ops {
-    switch -- [lindex $op 0] {
-      PATH { set layer [lindex $op 2] }
-      POINT - POINT_EXT { lassign [lrange $op 2 3] x y }
-      TECH_VIA - VIA {
-        if { $layer eq "Metal1" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
-          return [list $x $y]
-        }
-        set layer ""
-      }
-    }
-  }
-  return {}
 }
 
 # a chain cell can go when it buffers one trunk net into another with one load, and both wires come down to its

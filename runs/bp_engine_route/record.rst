@@ -966,5 +966,10 @@ run gives SIGNOFF PASS at 30 checks (``record`` written with
      - 122.3
      - 122.3
 
+The two pin procedures that the skew step's two sessions share were then
+moved into one file. The finish stage and the ECO run again on that code
+gave final and fill databases of both variants with the same digests as
+before.
+
 The excerpts, pictures and own checks in this folder come from
 engine-route-16 and slice-route-6.

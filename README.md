@@ -108,7 +108,8 @@ RTL freeze is declared at commit `d4df49f`, the RTL that both levels were
 built from.
 
 The figures below come from slice-route-6, engine-route-16 and engine-eco-2
-(the ECO on engine-route-16), built at commit `4485386` in the working build,
+(the ECO on engine-route-16), built at commit `4485386` in the working build
+and rebuilt to the same databases at the commit that follows it,
 as measured by the sign-off runs and own checks named in each row
 ([runs/runs.rst](runs/runs.rst)). Release 1.1's figures are in
 [runs/release/record.rst](runs/release/record.rst).
