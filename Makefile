@@ -89,16 +89,16 @@ $(OWN_WORK)/netlist/bp_slice_ci.v: $(SLICE_CI_PLACED)
 
 # two lanes side by side, within 15 threads: the function lane up to 7 (two bench builds of three jobs,
 # then one sign-off run at a time), the layout lane up to 8 (both placements at the flow's 4 threads, then
-# the early checks). sign-off picks its own number of mutant proofs, up to 17 at once at the top, so the
+# the early checks, then the bench of the ECO's patched copy). sign-off picks its own number of mutant proofs, up to 17 at once at the top, so the
 # top's mutants run last and alone.
 ci:
 	$(MAKE) --jobs=5 --output-sync=target --no-print-directory ci-parts
 
 ci-parts: ci-function ci-layout .WAIT ci-mutants-engine
 
-ci-function: model-test cases-check .WAIT bench .WAIT eco-bench .WAIT ci-signoff .WAIT ci-mutants-slice
+ci-function: model-test cases-check .WAIT bench .WAIT ci-signoff .WAIT ci-mutants-slice
 
-ci-layout: ci-flow ci-own ci-engine-synth .WAIT ci-early
+ci-layout: ci-flow ci-own ci-engine-synth .WAIT ci-early .WAIT eco-bench
 
 place: slice-place slice-report slice-image engine-place engine-report
 

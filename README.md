@@ -54,8 +54,9 @@ release`, has not been run yet.
   passing ([runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst)).
 * `ROW_WAITS` (offset 0x01C) counts the core cycles in which the row stream
   offers a beat that the engine does not take
-  ([doc/interface.rst](doc/interface.rst), Setup). The released RTL and
-  flow scripts stay as they are. `eco/rtl.patch` and `eco/bench.patch` are
+  ([doc/interface.rst](doc/interface.rst), Setup). The RTL and flow
+  scripts of the released top stay as they are. `eco/rtl.patch` and
+  `eco/bench.patch` are
   applied to a copy of the sources (`make eco-copy`), the copy is
   synthesized with the released settings, and the ECO stage edits the
   released routed top in flow variant `eco` (`make eco-route eco-finish`).
@@ -65,6 +66,13 @@ release`, has not been run yet.
   the placement of every released cell) and goals met, and every own check
   passes on its database (engine-eco-2,
   [runs/bp_engine_eco/record.rst](runs/bp_engine_eco/record.rst)).
+  The ECO starts from engine-route-16, not from release 1.1's
+  engine-route-15, so that the hand-off keeps the top's skew share. On
+  engine-route-15 the same stage passed sign-off's frozen, equivalence,
+  timing, layout, DRC and LVS checks (engine-eco-1), and was not run in a
+  whole sign-off run there.
+* `signoff run --release` on the working build passes for `bp_engine`
+  (31 checks) and `bp_engine_eco` (32 checks), `record` included.
 
 The hand-off of release 1.2 will be the ECO's database, whose views `make
 signoff` writes to `build/views/bp_engine_eco`. The views in
