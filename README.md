@@ -107,10 +107,11 @@ table in [runs/runs.rst](runs/runs.rst).
   the balancing: 596 nets in engine-route-13, 492 in engine-route-16.
 
 CI runs in two lanes side by side within the machine's 15 cores. `make ci`
-from a fresh clone of `4485386` with an empty home folder passed in 1,139 s,
-against the 20-minute aim, with the own checks of the working build running
-beside it. The bench of the ECO's patched copy added about three minutes
-to the 904 s of release 1.1's CI run.
+from a fresh clone of `979dacb` with an empty home folder passed in 1,063 s
+on an otherwise idle machine, against the 20-minute aim. The bench of the
+ECO's patched copy runs in the layout lane after the early checks, and the
+top's mutants, last and alone, end the run. Release 1.1's CI run took
+904 s.
 
 RTL freeze is declared at commit `d4df49f`, the RTL that both levels were
 built from.
