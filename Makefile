@@ -3,7 +3,6 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/engine.mk
-include flow/eco.mk
 include tests/own.mk
 include scripts/own_layout.mk
 include scripts/views.mk
@@ -13,17 +12,17 @@ SLICE_PLACED = $(SLICE_RESULTS)/3_place.odb
 SLICE_CI_PLACED = $(SLICE_WORK)/results/ihp-sg13g2/bp_slice/ci/3_3_place_gp.odb
 ENGINE_SYNTH = $(ENGINE_RESULTS)/1_2_yosys.v
 
-.PHONY: help ci ci-parts ci-function ci-layout bench eco-bench model-test cases-check ci-signoff ci-mutants ci-mutants-slice
+.PHONY: help ci ci-parts ci-function ci-layout bench model-test cases-check ci-signoff ci-mutants ci-mutants-slice
 .PHONY: ci-mutants-engine ci-slice-place ci-engine-synth ci-early ci-flow ci-own place signoff-early views signoff release
 
 help:
 	@echo "make ci            what CI runs: model, bench, sign-off function checks, flow through global placement, early checks"
-	@echo "make bench         the testbench runs, at TILE 24 and 28 (make eco-bench: on the ECO's patched copy)"
+	@echo "make bench         the testbench runs, at TILE 24 and 28"
 	@echo "make place         both levels through detailed placement, with reports and pictures"
 	@echo "make signoff-early signoff --early on the placed partition and the synthesized top"
 	@echo "make views         hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
-	@echo "make signoff       both levels to GDS, the ECO on the top, signoff run on each, and the own checks"
-	@echo "make release       signoff run --release at both levels and the ECO on what make signoff built, under runs/release"
+	@echo "make signoff       both levels to GDS, signoff run on each, and the own checks"
+	@echo "make release       signoff run --release at both levels on what make signoff built, under runs/release"
 
 # model and test cases
 model-test:
@@ -33,13 +32,9 @@ cases-check:
 	python3 tests/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# testbench, and the same runs on the ECO's patched copy
+# testbench
 bench:
 	sh tb/run.sh
-
-eco-bench: eco-copy
-	cd build/eco/src && python3 -m unittest discover -s tests -t .
-	sh tb/run.sh build/eco/src build/eco/bench
 
 # sign-off function checks
 ci-signoff:
@@ -89,7 +84,7 @@ $(OWN_WORK)/netlist/bp_slice_ci.v: $(SLICE_CI_PLACED)
 
 # two lanes side by side, within 15 threads: the function lane up to 7 (two bench builds of three jobs,
 # then one sign-off run at a time), the layout lane up to 8 (both placements at the flow's 4 threads, then
-# the early checks, then the bench of the ECO's patched copy). sign-off picks its own number of mutant proofs, up to 17 at once at the top, so the
+# the early checks). sign-off picks its own number of mutant proofs, up to 17 at once at the top, so the
 # top's mutants run last and alone.
 ci:
 	$(MAKE) --jobs=5 --output-sync=target --no-print-directory ci-parts
@@ -98,7 +93,7 @@ ci-parts: ci-function ci-layout .WAIT ci-mutants-engine
 
 ci-function: model-test cases-check .WAIT bench .WAIT ci-signoff .WAIT ci-mutants-slice
 
-ci-layout: ci-flow ci-own ci-engine-synth .WAIT ci-early .WAIT eco-bench
+ci-layout: ci-flow ci-own ci-engine-synth .WAIT ci-early
 
 place: slice-place slice-report slice-image engine-place engine-report
 
@@ -107,25 +102,17 @@ signoff-early: slice-place engine-place
 	$(SIGNOFF) run signoff/bp_engine.toml --early $(ENGINE_RESULTS)/3_place.odb --out build/signoff-early/bp_engine
 
 # every level to GDS, the whole sign-off run of each, the hand-off views with the sign-off's parasitics per
-# corner, and the own checks of the layouts; then the ECO on the released top, its sign-off run, its views and
-# the own checks of its layout
+# corner, and the own checks of the layouts
 # the top is made by a make of its own once the partition is routed: engine.mk picks the partition's views
 # (placed or routed) when it is read, and in a fresh checkout that is before the partition's flow has run.
 # the partition's make runs once: run again, it merges its GDS anew, whose new date stamp starts the top's
 # finish stage again and deletes the top's abstract
-# the released top's and the ECO's sign-off runs go side by side, once the ECO's database is built: the ECO's
-# run is started without its make target, whose prerequisites would copy the partition's views at the same
-# time as the other make does
 signoff:
 	$(MAKE) slice-views
 	$(MAKE) engine-views ENGINE_SLICE_STAGE_NEEDED=routed SLICE_REFRESH=0
 	$(SIGNOFF) run signoff/bp_slice.toml --out build/signoff/bp_slice
-	$(MAKE) eco-views ENGINE_SLICE_STAGE_NEEDED=routed SLICE_REFRESH=0
-	$(MAKE) engine-signoff ENGINE_SLICE_STAGE_NEEDED=routed SLICE_REFRESH=0 & engine=$$!; \
-	$(MAKE) eco-signoff-run; \
-	wait $$engine
+	$(MAKE) engine-signoff ENGINE_SLICE_STAGE_NEEDED=routed SLICE_REFRESH=0
 	$(MAKE) views VIEWS_FLOW=0
-	$(MAKE) views-eco-files
 	status=0; \
 	$(MAKE) -k rules-slice rules-engine outline-slice outline-engine clock-slice clock-engine clock-flat flat-timing ir-sum \
 	  || status=1; \
@@ -133,49 +120,7 @@ signoff:
 	  SCAN_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SCAN_ENGINE_ODB=$(ENGINE_FINAL_RESULTS)/6_final.odb \
 	  SCAN_SLICE_NETLIST=$(OWN_WORK)/netlist/bp_slice_final.v SCAN_ENGINE_NETLIST=$(OWN_WORK)/netlist/bp_engine_final.v \
 	  || status=1; \
-	$(MAKE) -k eco-own || status=1; \
 	exit $$status
-
-# the ECO's top: a timing view per corner, each in a session of its own, and the abstract, as for the released top
-.PHONY: eco-views eco-signoff
-eco-views: eco-finish
-	for corner in $(ENGINE_VIEW_CORNERS); do \
-	  $(ECO_RUN) NUM_CORES=4 run RUN_SCRIPT=$(ENGINE_FLOW)/write_views.tcl \
-	    RUN_LOG_NAME_STEM=write_views_$$corner ENGINE_VIEW_CORNER=$$corner || exit 1; \
-	done
-	$(ECO_RUN) NUM_CORES=4 run RUN_SCRIPT=$(ENGINE_FLOW)/write_abstract.tcl RUN_LOG_NAME_STEM=write_abstract
-	python3 $(RULES_DIR)/abstract_bands.py $(ENGINE_PLATFORM)/lef/sg13g2_tech.lef \
-	  $(ENGINE_WORK)/objects/ihp-sg13g2/bp_engine/eco/bp_engine_abstract.lef $(ECO_RESULTS)/bp_engine.lef --clip --open TopMetal1 \
-	  --block $(ENGINE_WORK)/objects/ihp-sg13g2/bp_engine/eco/bp_engine_abstract_blocked.txt
-
-# the ECO's whole sign-off run, its summary lines kept under runs/
-ECO_SIGNOFF_RUNS := $(CURDIR)/runs/bp_engine_eco_signoff
-eco-signoff: eco-finish
-	$(MAKE) eco-signoff-run
-
-.PHONY: eco-signoff-run
-eco-signoff-run:
-	mkdir -p $(ECO_SIGNOFF_RUNS)
-	-$(SIGNOFF) run signoff/bp_engine_eco.toml --out build/signoff/bp_engine_eco > build/signoff_eco.log 2>&1
-	{ echo "generated by make eco-signoff from signoff run signoff/bp_engine_eco.toml"; echo; \
-	  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SKIP) |^SIGNOFF ' build/signoff_eco.log; } > $(ECO_SIGNOFF_RUNS)/summary.txt
-
-# own checks of the ECO's layout: the released checks with the ECO's database, sign-off run and patched RTL
-ECO_OWN = LAYOUT_ENGINE_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_ENGINE_LEF=$(ECO_RESULTS)/bp_engine.lef \
-  LAYOUT_ENGINE_SIGNOFF=$(CURDIR)/build/signoff/bp_engine_eco LAYOUT_WORK=$(CURDIR)/build/own_layout_eco
-.PHONY: eco-own
-eco-own:
-	status=0; \
-	$(MAKE) -k rules-engine outline-engine clock-engine clock-flat flat-timing ir-sum $(ECO_OWN) || status=1; \
-	$(MAKE) -k scan-shift-engine xprop xprop-netlist OWN_WORK=$(CURDIR)/build/ownsim_eco XPROP_RTL=$(ECO_SRC)/rtl \
-	  SCAN_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SCAN_ENGINE_ODB=$(ECO_RESULTS)/6_final.odb \
-	  SCAN_SLICE_NETLIST=$(CURDIR)/build/ownsim_eco/netlist/bp_slice_final.v \
-	  SCAN_ENGINE_NETLIST=$(CURDIR)/build/ownsim_eco/netlist/bp_engine_eco.v || status=1; \
-	exit $$status
-
-$(OWN_WORK)/netlist/bp_engine_eco.v: $(ECO_RESULTS)/6_final.odb
-	mkdir -p $(dir $@)
-	ODB=$< NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
 
 $(OWN_WORK)/netlist/bp_slice_final.v: $(SLICE_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
@@ -185,8 +130,7 @@ $(OWN_WORK)/netlist/bp_engine_final.v: $(ENGINE_FINAL_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
 
-# the release bars at both levels, side by side, then on the ECO's top, on the databases and views that make
-# signoff built. the verdicts are kept under runs/release whatever they are; make fails if any does not pass.
+# the release bars at both levels, side by side, on the databases and views that make signoff built. the verdicts are kept under runs/release whatever they are; make fails if any does not pass.
 RELEASE_WORK := build/signoff-release
 release:
 	mkdir -p $(RELEASE_WORK) runs/release
@@ -194,9 +138,7 @@ release:
 	$(SIGNOFF) run signoff/bp_slice.toml --release --out $(RELEASE_WORK)/bp_slice > $(RELEASE_WORK)/bp_slice.log 2>&1 & slice=$$!; \
 	$(SIGNOFF) run signoff/bp_engine.toml --release --out $(RELEASE_WORK)/bp_engine > $(RELEASE_WORK)/bp_engine.log 2>&1 & engine=$$!; \
 	wait $$slice || status=1; wait $$engine || status=1; \
-	$(SIGNOFF) run signoff/bp_engine_eco.toml --release --out $(RELEASE_WORK)/bp_engine_eco > $(RELEASE_WORK)/bp_engine_eco.log 2>&1 \
-	  || status=1; \
-	for level in bp_slice bp_engine bp_engine_eco; do \
+	for level in bp_slice bp_engine; do \
 	  { echo "generated by make release from signoff run signoff/$$level.toml --release at commit $$(git rev-parse --short HEAD)"; echo; \
 	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SKIP) |^SIGNOFF ' $(RELEASE_WORK)/$$level.log; } > runs/release/$$level.txt; \
 	done; \

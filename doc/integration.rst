@@ -466,7 +466,10 @@ because ``axi_rst_n`` is registered on ``axi_clk``. In ``shift`` the period is
 The timing views relate the AXI ports to ``clk``. A chip-level analysis with
 them therefore times an AXI path in one ``clk`` period unless the chip's
 constraints give it two, with a setup multicycle of 2 and the matching hold
-multicycle of 1.
+multicycle of 1. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+``s_axi_arready`` and ``s_axi_rvalid`` are each the AND of a register and
+the ``axi_rst_n`` pin, so each of them also depends on ``axi_rst_n`` within
+the cycle.
 
 In ``func`` the chain inputs carry a budget and no case analysis.
 ``scan_en`` at 0 blocks them at the scan flops, and the budget lets the
@@ -475,9 +478,9 @@ low.
 
 The partitions' ports are internal and registered on both sides. A
 partition's inputs are constrained to hold with their data 0.35 ns ahead of
-its registers' mean clock arrival, the top's skew share, because the top
-times each partition by its timing view, which carries the partition's clock
-latency without the top's derate. This budget changes none of the block's
+its registers' mean clock arrival, the top's skew share, in both ``func``
+and ``shift``, because the top times each partition by its timing view,
+which carries the partition's clock latency without the top's derate. This budget changes none of the block's
 port budgets.
 
 Resets
@@ -504,15 +507,16 @@ its pin.
    * - ``axi_rst_n``
      - ``axi_clk``
      - 4 ``axi_clk`` cycles (8 ``clk`` cycles)
-     - ``CTRL``, whose ``ENABLE`` falls and stops the row stream after the
-       beat in progress, and any AXI transfer in progress. The core goes on
-       computing and sending the views that it holds.
+     - ``CTRL``, whose ``ENABLE`` falls and stops the row stream at most
+       one beat after the reset's second ``axi_clk`` edge, and any AXI
+       transfer in progress. The core goes on computing and sending the
+       views that it holds.
 
 After every core reset the row source must either finish the view that it
 was sending or, when it was between views, send one flush beat with
 ``row_last`` set before the next header, because the block drops every beat
 up to and including the first one with ``row_last``. ``row_ready`` is low
-from the third cycle of the reset until after it ends. The voxel sink must
+from the second cycle of the reset until after it ends. The voxel sink must
 discard the beats that it received since the last ``vox_last``, since a slice
 that was being sent ends without it. The stream then begins again with slice
 0 of the first tile that is finished after the reset. The behaviour is given

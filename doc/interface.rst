@@ -75,10 +75,14 @@ Row stream (west edge)
 
 A beat is transferred in each cycle in which ``row_valid`` and
 ``row_ready`` are both high. The source holds ``row_data`` and ``row_last``
-while ``row_valid`` is high and ``row_ready`` is low. The engine takes at
-most one beat every two ``clk`` cycles on average, which is the acquisition
-link's rate. ``row_ready`` is low from the third cycle of a core reset
-until after the reset ends, and while ``CTRL.ENABLE`` is 0.
+while ``row_valid`` is high and ``row_ready`` is low. ``row_valid`` may
+fall again before its beat is taken. The port registers ``row_valid`` and
+``row_ready`` at the pins, so a withdrawn offer changes nothing but
+``ROW_WAITS``. In any ``n`` consecutive ``clk`` cycles the engine takes at
+most ``n/2 + 3`` beats, so over a long stream it takes at most one beat
+every two cycles, which is the acquisition link's rate. ``row_ready`` is
+low from the second cycle of a core reset until after the reset ends, and
+while ``CTRL.ENABLE`` is 0.
 
 A beat holds two 32-bit words, word 0 in bits 31:0 and word 1 in bits
 63:32. A word holds two 16-bit samples, the lower channel in its low half.
@@ -147,14 +151,19 @@ View checks
 A view is accepted when it has 6 beats and ``drain_only`` is 1, or
 ``6 + 2*WINDOW`` beats and ``drain_only`` is 0. Every other view, whatever
 its length, is discarded: it is never seen by the partitions, it counts in
-``DISCARDS`` and it sets ``STATUS.DISCARD``. A discarded view costs only its
-own contribution, since tiles are told apart by their numbers.
+``DISCARDS`` and it sets ``STATUS.DISCARD``, both at the same ``clk``
+edge. A discarded normal view costs only its own contribution, since tiles
+are told apart by their numbers. A discarded drain-only view leaves the
+open tile open, so the next normal view adds to it when it carries the same
+tile number.
 
 After a core reset the engine drops every beat up to and including the first
 one with ``row_last`` set, because it cannot tell where in a view the source
-is. So after each core reset the source must either finish the view that it
-was sending or, when it was between views, send one flush beat with
-``row_last`` set before the next header. The flush beat's data is ignored.
+is. A beat taken before ``row_ready`` falls counts as sent and is dropped
+with its view. So after each core reset the source must either finish the
+view that it was sending or, when it was between views, send one flush beat
+with ``row_last`` set before the next header. The flush beat's data is
+ignored.
 
 Voxel stream (east edge)
 ------------------------
@@ -286,23 +295,31 @@ access in the first ``axi_clk`` cycle after the reset is taken normally.
      - RO, W1C
      - 0
      - Bit 0 ``DISCARD``: a view was discarded (write 1 to clear). Bits 11:8:
-       partition ``p`` is fetching or computing a view. Bits 15:12: partition
-       ``p`` has a tile open.
+       bit ``8+p`` is 1 from the ``clk`` cycle after the last beat of a view
+       is taken at the row port until partition ``p`` has begun that view,
+       and while partition ``p`` fetches or computes a view or holds a
+       fetched view, which includes the time that it waits for drain
+       credits. It falls when none of these holds. A view that the write
+       path discards, or drops after a core reset, holds the bits only until
+       the write path takes its last beat. Bits 15:12: bit ``12+p`` is 1
+       while partition ``p`` has a tile open. Other bits read 0.
    * - 0x00C
      - ``VIEWS``
      - RO
      - 0
-     - Views accepted by the row store, modulo ``2^32``.
+     - Views accepted by the row store, modulo ``2^32``. A view counts once
+       the write path has taken its last beat.
    * - 0x010
      - ``DISCARDS``
      - RO
      - 0
-     - Views discarded, modulo ``2^32``.
+     - Views discarded, modulo ``2^32``. A view counts once the write
+       path has taken its last beat.
    * - 0x014
      - ``SLICES``
      - RO
      - 0
-     - Beats sent with ``vox_last``, modulo ``2^32``.
+     - Beats with ``vox_last`` taken by the sink, modulo ``2^32``.
    * - 0x018
      - ``BANK_WAITS``
      - RO
@@ -314,12 +331,22 @@ access in the first ``axi_clk`` cycle after the reset is taken normally.
      - RO
      - 0
      - Cycles in which the row stream offered a beat that the engine did not
-       take, modulo ``2^32``. Added by the functional ECO of release 1.2.
+       take, modulo ``2^32``.
 
 ``CTRL`` belongs to the AXI domain and is reset by ``axi_rst_n``.
 ``STATUS.DISCARD`` and the counters belong to the core domain and are reset
 by ``rst_n``; a read returns their value in the ``clk`` cycle of the
 ``axi_clk`` edge that takes the read.
+
+``DISCARDS`` counts a view at the first ``clk`` edge after the write path
+takes its last beat, and ``VIEWS`` at the second. Unless it waits for a
+slot, the write path takes that beat at most seven cycles after the port
+does. A view whose last beat is taken at the port at the edge that ends
+cycle ``t`` is therefore included in a read that is taken at the edge that
+ends cycle ``t+9`` or a later one for ``DISCARDS``, and ``t+10`` or a later
+one for ``VIEWS``. While all eight row-store slots are held, the write path
+waits at the first beat of the next view, so a view whose beats wait at the
+port counts once a slot frees.
 
 ``ROW_WAITS`` counts at the row stream's port registers. A ``clk`` cycle
 counts when ``row_valid`` is high and ``row_ready`` is low at the pins in
@@ -351,14 +378,20 @@ Requests that meet
   software changes it only while the row stream is idle and every partition
   is idle (``STATUS`` bits 11:8 all 0). Otherwise which views use the new
   value is not specified.
-- Clearing ``CTRL.ENABLE`` stops the row stream after the beat in progress.
-  Views already in the row store are computed and sent.
+- A write that clears ``CTRL.ENABLE`` stops the row stream. ``row_ready``
+  is low from the second ``clk`` cycle after the ``axi_clk`` edge that takes
+  the write, so at most one beat is taken after that edge. Views already in
+  the row store are computed and sent.
 - A core reset during an AXI transfer leaves the transfer to complete
   normally. An AXI reset during a transfer drops it; the master must be
   reset too.
-- An AXI reset alone returns ``CTRL`` to its reset value, so the row stream
-  stops until ``ENABLE`` is written again. The core goes on computing and
-  sending the views that it holds.
+- An AXI reset alone returns ``CTRL`` to its reset value at the edge that
+  ends the reset's second ``axi_clk`` cycle. ``row_ready`` is low from the
+  second ``clk`` cycle after that edge, so at most one beat is taken after
+  it, and the row stream stays stopped until ``ENABLE`` is written again.
+  The core goes on computing and sending the views that it holds. Views
+  that a partition begins from the third ``clk`` cycle after that edge take
+  the reset value of ``SHIFT``, so a tile in progress can mix two scales.
 - A core reset alone empties the row store, the partitions and the voxel
   stream as above, and leaves ``CTRL`` unchanged.
 

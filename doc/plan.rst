@@ -173,8 +173,7 @@ starts a tile writes its contribution alone, so the tile SRAMs never need
 clearing and their contents after power-up do not matter. When a tile is
 open and a new one starts, each lane sends the old voxel that it reads to
 the drain before overwriting it. A drain-only view drains the open tile and
-writes nothing. A discarded view costs only its own contribution, because
-the next view of the same tile still carries its number.
+writes nothing.
 
 Drain and voxel stream
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -247,6 +246,10 @@ resets drive the reset pins of the control registers as timed recovery and
 removal paths. Registers that drive block ports, or that pass a value into
 the other reset domain, are reset through their data input instead, so
 that a reset changes them only at a clock edge that the timing covers.
+Two paths take a reset from its pin as well. The ``rst_n`` pin clears the
+``row_ready`` register at the reset's first edge, and the ``axi_rst_n`` pin
+gates the AXI slave's five valid and ready outputs, which are low from the
+reset's first cycle.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -257,15 +260,17 @@ that a reset changes them only at a clock edge that the timing covers.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Empties the row store, the crossbar, the partitions and the merge.
-       ``row_ready`` and ``vox_valid`` are low from the third cycle. The tile in progress is lost,
-       and a slice that was being sent ends without ``vox_last``. The write
-       path drops beats through the next ``row_last``. ``STATUS.DISCARD``
-       and the counters clear. ``CTRL`` and the AXI slave are unaffected.
+       ``row_ready`` is low from the second cycle and ``vox_valid`` from the
+       third. The tile in progress is lost, and a slice that was being sent
+       ends without ``vox_last``. The write path drops beats through the
+       next ``row_last``. ``STATUS.DISCARD`` and the counters clear.
+       ``CTRL`` and the AXI slave are unaffected.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - Returns ``CTRL`` to its reset value, so ``ENABLE`` falls and the row
-       stream stops after the beat in progress. The core computes and sends
-       the views that it holds. An AXI transfer in progress is dropped.
+     - Returns ``CTRL`` to its reset value at its second ``axi_clk`` edge,
+       so ``ENABLE`` falls and the row stream stops at most one beat after
+       that edge. The core computes and sends the views that it holds. An
+       AXI transfer in progress is dropped.
 
 The core reset's length covers its register at the pin, the partitions'
 register and the top's two further stages (four cycles), and every

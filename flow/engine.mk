@@ -113,7 +113,7 @@ ENGINE_GRT_INPUTS = $(ENGINE_FLOW)/pre_route.tcl $(ENGINE_FLOW)/post_route.tcl $
 ENGINE_ROUTE_INPUTS = $(ENGINE_CONFIG) $(ENGINE_FLOW)/pre_detail_route.tcl $(ENGINE_FLOW)/post_detail_route.tcl \
   $(RULES_DIR)/trunk_route.tcl
 ENGINE_FINISH_INPUTS = $(ENGINE_CONFIG) $(filter %.gds,$(SLICE_VIEW_FILES)) $(ENGINE_FLOW)/eco.tcl $(RULES_DIR)/eco_repair.tcl \
-  $(addprefix $(ENGINE_FLOW)/,clock_skew.tcl clock_skew_select.tcl clock_skew_pins.tcl) \
+  $(addprefix $(ENGINE_FLOW)/,clock_skew.tcl clock_skew_select.tcl clock_skew_pins.tcl clock_skew_route.tcl) \
   $(RULES_DIR)/eco_extract.tcl $(ENGINE_FLOW)/pre_route.tcl $(RULES_DIR)/trunk_route.tcl
 
 define digest

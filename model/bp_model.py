@@ -221,6 +221,24 @@ def run(beats, tile=32, shift=SHIFT_RESET):
     return engine.finish()
 
 
+def row_waits(trace, count=0):
+    # ROW_WAITS as a read taken at the edge that ends each cycle of the trace returns it. The trace holds
+    # (row_valid, row_ready, rst_n) at the pins for each clk cycle, and count is the register before it.
+    # The cycles in which rst_n is low, and the cycle after them, clear the count instead of adding to it.
+    reads = []
+    older = newer = count
+    rst_n_before = 1
+    for valid, ready, rst_n in trace:
+        reads.append(older)
+        if rst_n and rst_n_before:
+            counted = (newer + int(bool(valid) and not ready)) & MASK32
+        else:
+            counted = 0
+        older, newer = newer, counted
+        rst_n_before = rst_n
+    return reads
+
+
 def format_beat(last, data):
     return f"{last:01x}{data:016x}"
 

@@ -3,6 +3,7 @@ module bp_axi_regs
 (
   input  logic        axi_clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        test_mode,
 
   // address bits 1:0 and the bytes that hold no register field are ignored
@@ -38,7 +39,8 @@ module bp_axi_regs
   input  logic [31:0] views,
   input  logic [31:0] discards,
   input  logic [31:0] slices,
-  input  logic [31:0] bank_waits
+  input  logic [31:0] bank_waits,
+  input  logic [31:0] row_waits
 );
 
   localparam logic [31:0] ID = {8'h42, 8'h50, 8'(TILE), 8'(WINDOW)};
@@ -50,11 +52,15 @@ module bp_axi_regs
   localparam logic [9:0] REG_DISCARDS = 10'd4;
   localparam logic [9:0] REG_SLICES = 10'd5;
   localparam logic [9:0] REG_BANK_WAITS = 10'd6;
+  localparam logic [9:0] REG_ROW_WAITS = 10'd7;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
   logic        write_ready;
+  logic        write_done;
+  logic        read_ready;
+  logic        read_done;
   logic        write_take;
   logic [9:0]  write_reg;
   logic        write_hit;
@@ -64,29 +70,35 @@ module bp_axi_regs
   logic [31:0] read_word;
   logic        read_clk;
 
+  // handshake outputs
+  // the registers behind them take the reset one edge after the pin, so the pin holds them low from its first cycle
+  assign s_axi_awready = write_ready && pin_rst_n;
+  assign s_axi_wready = write_ready && pin_rst_n;
+  assign s_axi_bvalid = write_done && pin_rst_n;
+  assign s_axi_arready = read_ready && pin_rst_n;
+  assign s_axi_rvalid = read_done && pin_rst_n;
+
   // write, taken with address and data together
   // both readies rise only once both valids are up, so neither channel is taken alone
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign write_take = s_axi_awvalid && s_axi_wvalid && write_ready;
+  assign write_take = s_axi_awvalid && s_axi_wvalid && s_axi_awready;
   assign write_reg = s_axi_awaddr[11:2];
-  assign write_hit = write_reg <= REG_BANK_WAITS;
+  assign write_hit = write_reg <= REG_ROW_WAITS;
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      write_done <= 1'b0;
       s_axi_bresp <= OKAY;
       ctrl_enable <= 1'b0;
       ctrl_shift <= 4'd8;
       discard_clear <= 1'b0;
     end else begin
-      write_ready <= !write_ready && s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid;
+      write_ready <= !write_ready && s_axi_awvalid && s_axi_wvalid && !write_done;
       if (write_take) begin
-        s_axi_bvalid <= 1'b1;
+        write_done <= 1'b1;
         s_axi_bresp <= write_hit ? OKAY : SLVERR;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        write_done <= 1'b0;
       end
       if (write_take && write_reg == REG_CTRL && s_axi_wstrb[0]) begin
         ctrl_enable <= s_axi_wdata[0];
@@ -110,6 +122,7 @@ module bp_axi_regs
       REG_DISCARDS: read_word = discards;
       REG_SLICES: read_word = slices;
       REG_BANK_WAITS: read_word = bank_waits;
+      REG_ROW_WAITS: read_word = row_waits;
       default: read_hit = 1'b0;
     endcase
   end
@@ -119,11 +132,11 @@ module bp_axi_regs
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      s_axi_arready <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      read_ready <= 1'b0;
+      read_done <= 1'b0;
     end else begin
-      s_axi_arready <= !read_pending;
-      s_axi_rvalid <= read_pending;
+      read_ready <= !read_pending;
+      read_done <= read_pending;
     end
   end
 

@@ -56,12 +56,18 @@ module bp_engine
   logic [31:0]      discards;
   logic [31:0]      slices;
   logic [31:0]      bank_waits;
+  logic             row_waited;
+  logic [31:0]      row_waits;
 
   logic             row_out_valid;
   logic             row_out_ready;
   logic [63:0]      row_out_data;
   logic             row_out_last;
   logic [SLOTS-1:0] slot_busy;
+  logic             last_held;
+  logic             view_held;
+  logic [3:0]       views_waiting;
+  logic [3:0]       partition_busy;
   logic [3:0]       bank_write;
   logic [8:0]       bank_addr;
   logic [31:0]      bank_din;
@@ -146,16 +152,19 @@ module bp_engine
   bp_row_skid u_row_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .pin_rst_n (rst_n),
     .test_mode (test_mode),
     .enable    (ctrl_enable),
     .row_valid (row_valid),
     .row_ready (row_ready),
     .row_data  (row_data),
     .row_last  (row_last),
+    .row_wait  (row_waited),
     .out_valid (row_out_valid),
     .out_ready (row_out_ready),
     .out_data  (row_out_data),
-    .out_last  (row_out_last)
+    .out_last  (row_out_last),
+    .last_held (last_held)
   );
 
   bp_row_writer u_row_writer (
@@ -168,6 +177,7 @@ module bp_engine
     .in_last       (row_out_last),
     .slot_busy     (slot_busy),
     .publish       (publish),
+    .view_held     (view_held),
     .bank_write    (bank_write),
     .bank_addr     (bank_addr),
     .bank_din      (bank_din),
@@ -177,12 +187,13 @@ module bp_engine
   );
 
   bp_slot_ctrl u_slot_ctrl (
-    .clk          (clk),
-    .rst_n        (late_rst_n),
-    .publish      (publish),
-    .slot_busy    (slot_busy),
-    .view_valid   (view_valid),
-    .view_fetched (view_fetched)
+    .clk           (clk),
+    .rst_n         (late_rst_n),
+    .publish       (publish),
+    .slot_busy     (slot_busy),
+    .views_waiting (views_waiting),
+    .view_valid    (view_valid),
+    .view_fetched  (view_fetched)
   );
 
   // row store read
@@ -510,10 +521,17 @@ module bp_engine
     end
   end
 
+  // a partition counts as busy from the cycle after a view's last beat is taken at the pins until it has begun
+  // that view, so that software sees every view in flight before it changes CTRL.SHIFT
+  for (genvar p = 0; p < 4; p++) begin : g_busy
+    assign partition_busy[p] = status[p][1] || views_waiting[p] || view_held || last_held;
+  end
+
   // setup registers
   bp_axi_regs u_axi_regs (
     .axi_clk        (axi_clk),
     .rst_n          (axi_reset_n),
+    .pin_rst_n      (axi_rst_n),
     .test_mode      (test_mode),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
@@ -536,12 +554,13 @@ module bp_engine
     .ctrl_shift     (ctrl_shift),
     .discard_clear  (discard_clear),
     .discard        (discard),
-    .partition_busy ({status[3][1], status[2][1], status[1][1], status[0][1]}),
+    .partition_busy (partition_busy),
     .tile_open      ({status[3][0], status[2][0], status[1][0], status[0][0]}),
     .views          (views),
     .discards       (discards),
     .slices         (slices),
-    .bank_waits     (bank_waits)
+    .bank_waits     (bank_waits),
+    .row_waits      (row_waits)
   );
 
   bp_engine_counter u_views_counter (
@@ -570,6 +589,14 @@ module bp_engine
     .rst_n (late_rst_n),
     .count (bank_waited != '0),
     .value (bank_waits)
+  );
+
+  // reset with the row port registers that it watches
+  bp_engine_counter u_row_waits_counter (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .count (row_waited),
+    .value (row_waits)
   );
 
 endmodule

@@ -12,6 +12,7 @@ module bp_row_writer
 
   input  logic [SLOTS-1:0] slot_busy,
   output logic             publish,
+  output logic             view_held,
 
   output logic [3:0]       bank_write,
   output logic [8:0]       bank_addr,
@@ -123,6 +124,9 @@ module bp_row_writer
       end
     end
   end
+
+  // an accepted view on its way to the slot controller
+  assign view_held = accept_pending || publish;
 
   // write data, both words of a beat through one address and data register
   bp_clock_gate u_data_gate (

@@ -5,6 +5,7 @@ module bp_slot_ctrl
   input  logic             rst_n,
   input  logic             publish,
   output logic [SLOTS-1:0] slot_busy,
+  output logic [3:0]       views_waiting,
   output logic [3:0]       view_valid,
   input  logic [3:0]       view_fetched
 );
@@ -46,6 +47,16 @@ module bp_slot_ctrl
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_busy
     assign slot_busy[s] = |pending[4*s +: 4];
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_waiting
+    logic [SLOTS-1:0] held;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign held[s] = pending[4*s + p];
+    end
+
+    assign views_waiting[p] = |held;
   end
 
   // checks start after four cycles of reset, since a random start leaves every register unknown

@@ -10,7 +10,7 @@ LAYOUT_OPENROAD := openroad -exit -no_init -no_splash
 LAYOUT_STA := sta -no_init -exit
 LAYOUT_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: rules-slice rules-engine rules-bad clock-slice clock-engine clock-flat clock-bad
+.PHONY: rules-slice rules-engine rules-bad rules-bad-trunk clock-slice clock-engine clock-flat clock-bad
 .PHONY: outline-slice outline-engine outline-bad flat-timing flat-timing-bad ir-sum ir-sum-bad own-layout-bad
 .PHONY: abstract-bad abstract-bad-band abstract-bad-edge abstract-bad-outside
 
@@ -153,6 +153,22 @@ rules-bad:
 	@tail -1 $(RULES_BAD)/move.log
 	@$(call layout_expect,$(LAYOUT_COMMAND),$(LAYOUT_LOG),$(LAYOUT_CODES),$(LAYOUT_LINE),$(LAYOUT_FILE),$(LAYOUT_EXPECT))
 
+# the partition with a Metal3 wire added to one trunk net at a via's landing, which must be named
+RULES_TRUNK_BAD := $(LAYOUT_WORK)/rules_trunk_bad
+rules-bad-trunk: LAYOUT_COMMAND = $(call layout_rules,$(RULES_TRUNK_BAD)/bp_slice_jog.odb,$(LAYOUT_SLICE_SDC),$(RULES_TRUNK_BAD)/offenders.txt)
+rules-bad-trunk: LAYOUT_LOG = $(RULES_TRUNK_BAD)/rules.log
+rules-bad-trunk: LAYOUT_CODES = 1
+rules-bad-trunk: LAYOUT_LINE = ^trunk $$(cat $(RULES_TRUNK_BAD)/net.txt):.*wire on Metal3 .* beyond its via's landing
+rules-bad-trunk: LAYOUT_FILE = $(RULES_TRUNK_BAD)/offenders.txt
+rules-bad-trunk: LAYOUT_EXPECT = rule report named the trunk net with the Metal3 wire
+rules-bad-trunk:
+	mkdir -p $(RULES_TRUNK_BAD)
+	RULES_DIR=$(LAYOUT_RULES_DIR) RULES_LIBS="$(call layout_libs,slow)" SOURCE_ODB=$(LAYOUT_SLICE_ODB) \
+	  BAD_ODB=$(RULES_TRUNK_BAD)/bp_slice_jog.odb BAD_NET=$(RULES_TRUNK_BAD)/net.txt \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_CASES)/trunk_jog.tcl > $(RULES_TRUNK_BAD)/jog.log 2>&1 || { cat $(RULES_TRUNK_BAD)/jog.log; exit 1; }
+	@tail -1 $(RULES_TRUNK_BAD)/jog.log
+	@$(call layout_expect,$(LAYOUT_COMMAND),$(LAYOUT_LOG),$(LAYOUT_CODES),$(LAYOUT_LINE),$(LAYOUT_FILE),$(LAYOUT_EXPECT))
+
 # two partition copies, one clocked ten buffers late, which must fail on skew and on hold
 LAYOUT_FLAT_CASE := $(LAYOUT_WORK)/flat_case
 LAYOUT_FLAT_NETLISTS := $(LAYOUT_FLAT_CASE)/flat_part.v $(LAYOUT_FLAT_CASE)/flat_top.v
@@ -233,4 +249,4 @@ ir-sum-bad: LAYOUT_EXPECT = ir sum rejected the drops of 3.1% on VDD
 ir-sum-bad:
 	@$(call layout_expect,$(LAYOUT_COMMAND),$(LAYOUT_LOG),$(LAYOUT_CODES),$(LAYOUT_LINE),$(LAYOUT_FILE),$(LAYOUT_EXPECT))
 
-own-layout-bad: rules-bad clock-bad outline-bad abstract-bad flat-timing-bad ir-sum-bad
+own-layout-bad: rules-bad rules-bad-trunk clock-bad outline-bad abstract-bad flat-timing-bad ir-sum-bad

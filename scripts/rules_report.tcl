@@ -203,10 +203,9 @@ if { [dict size $trunk_nets] == 0 } {
   lappend unjudged "no trunk net found among [dict size $clock_nets] clock nets, so the clock tree is not built"
 }
 
-# a segment off the trunk layers counts when longer than this, shorter ones being pin access
-set access_length [expr { 5 * $dbu }]
-puts "trunk rule: wires on [join $::trunk_ndr_layers { and }] at least twice the layer width, other layers only in vias\
-  and segments up to [microns $access_length] um, and a rule of at least twice the layer spacing"
+puts "trunk rule: wires on [join $::trunk_ndr_layers { and }] at least twice the layer width, on other layers only the\
+  landings of vias (within the vias' enclosures, or as long as the layer's minimum area needs), and a rule of at least\
+  twice the layer spacing"
 set trunk_faults {}
 dict for {name net} $trunk_nets {
   set faults {}
@@ -230,19 +229,19 @@ dict for {name net} $trunk_nets {
   } else {
     foreach shape [wire_shapes $wire] {
       lassign $shape layer_name x_low y_low x_high y_high via
-      if { $via != "" } {
+      if { $via != "" || $layer_name ni $::trunk_ndr_layers } {
         continue
       }
       set layer [$tech findLayer $layer_name]
       set width [expr { min($x_high - $x_low, $y_high - $y_low) }]
-      set length [expr { max($x_high - $x_low, $y_high - $y_low) - $width }]
-      if { $layer_name ni $::trunk_ndr_layers } {
-        if { $length > $access_length } {
-          lappend faults "[microns $length] um on $layer_name at [box_text [lrange $shape 1 4]]"
-        }
-      } elseif { $width < 2 * [$layer getWidth] } {
+      if { $width < 2 * [$layer getWidth] } {
         lappend faults "[microns $width] um wide on $layer_name at [box_text [lrange $shape 1 4]]"
       }
+    }
+    if { [catch { trunk_landing_faults $net } landing_faults] } {
+      lappend unjudged "trunk net $name: $landing_faults"
+    } else {
+      lappend faults {*}$landing_faults
     }
   }
   if { [llength $faults] } {

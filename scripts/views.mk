@@ -8,7 +8,7 @@ VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 views_results = $(VIEWS_ROOT)/build/flow/$1/results/ihp-sg13g2/$1/base
 
-.PHONY: views views-files views-eco-files
+.PHONY: views views-files
 
 # hand-off views of both levels. The flows first bring each level to GDS and write its abstract and timing
 # views. VIEWS_FLOW=0 takes the final databases and the flows' views as they stand, so that no flow stage starts.
@@ -29,8 +29,7 @@ endef
 # sign-off run, and make views must follow it.
 VIEWS_SIGNOFF_slow := slow_1p08V_125C
 VIEWS_SIGNOFF_fast := fast_1p32V_m40C
-# each set of views: its folder, the level's name, its flow results and its sign-off run. the ECO's top has a
-# set of its own beside the released one.
+# each set of views: its folder, the level's name, its flow results and its sign-off run
 define views_level
 VIEWS_FILES += $(addprefix $(VIEWS_DIR)/$1/,$2.gds $2.lef $(foreach corner,$(VIEWS_CORNERS),$2_$(corner).lib) \
   $2.v $2_pg.v $2_typ.spef $2_slow.spef $2_fast.spef $(foreach mode,$(VIEWS_MODES),$2_$(mode).sdc))
@@ -70,14 +69,6 @@ $(VIEWS_DIR)/$1/$2_%.sdc: $(VIEWS_CONSTRAINTS)/$2_%.sdc
 endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level),$(level),$(call views_results,$(level)),$(VIEWS_ROOT)/build/signoff/$(level))))
 
-# the ECO's top, written from the eco variant of the top's flow and its own sign-off run
-VIEWS_ECO_RESULTS := $(VIEWS_ROOT)/build/flow/bp_engine/results/ihp-sg13g2/bp_engine/eco
-$(eval $(call views_level,bp_engine_eco,bp_engine,$(VIEWS_ECO_RESULTS),$(VIEWS_ROOT)/build/signoff/bp_engine_eco))
-VIEWS_ECO_FILES := $(filter $(VIEWS_DIR)/bp_engine_eco/%,$(VIEWS_FILES))
-VIEWS_FILES := $(filter-out $(VIEWS_DIR)/bp_engine_eco/%,$(VIEWS_FILES))
-
 views-files: $(VIEWS_FILES)
 	@echo "views of $(VIEWS_LEVELS) in $(VIEWS_DIR)"
 
-views-eco-files: $(VIEWS_ECO_FILES)
-	@echo "views of the ECO's top in $(VIEWS_DIR)/bp_engine_eco"

@@ -27,6 +27,7 @@ module bp_engine_tb;
   localparam logic [11:0] ADDR_DISCARDS = 12'h010;
   localparam logic [11:0] ADDR_SLICES = 12'h014;
   localparam logic [11:0] ADDR_BANK_WAITS = 12'h018;
+  localparam logic [11:0] ADDR_ROW_WAITS = 12'h01C;
 
   typedef struct {
     string name;
@@ -164,6 +165,7 @@ module bp_engine_tb;
   int row_taken_total;
   int row_view_pos;
   int row_views_taken;
+  int row_last_cycle;
   int vox_base;
   int vox_ptr;
   int vox_end;
@@ -204,6 +206,7 @@ module bp_engine_tb;
   int rd_epoch;
   bit axi_done [int];
   bit axi_aborted [int];
+  int axi_take_cycle [int];
   logic [1:0] axi_resp [int];
   logic [31:0] axi_data [int];
   logic [31:0] ctrl_model;
@@ -213,6 +216,20 @@ module bp_engine_tb;
   int enable_off_edges;
   bit poll_enable;
   bit poll_running;
+
+  // ROW_WAITS by the rule of the interface, from the pins
+  logic [31:0] row_wait_count [4];
+  bit row_wait_rst_n_before;
+  int row_reset_first;
+  int row_reset_last;
+  bit row_hold_in_reset;
+  logic [31:0] rd_row_waits;
+  int rd_take_cycle;
+  int row_wait_reads;
+  logic [31:0] row_wait_last;
+  int row_wait_takes [$];
+  bit row_poll_enable;
+  bit row_poll_running;
 
   function automatic void fail(string message);
     fails++;
@@ -277,6 +294,7 @@ module bp_engine_tb;
       if (row_last) begin
         row_view_pos = 0;
         row_views_taken++;
+        row_last_cycle = cycle;
       end else begin
         row_view_pos++;
       end
@@ -292,7 +310,7 @@ module bp_engine_tb;
       reloaded = 1'b1;
     end
 
-    if (core_in_reset) begin
+    if (core_in_reset && !row_hold_in_reset) begin
       row_valid <= 1'b0;
     end else if (row_valid && !taken && !reloaded) begin
       row_valid <= 1'b1;
@@ -377,8 +395,8 @@ module bp_engine_tb;
       assert (!vox_valid) else fail("vox_valid high after the second cycle of the core reset");
       core_reset_seen = 1'b1;
     end
-    if (rst_low_edges >= 3) begin
-      assert (!row_ready) else fail("row_ready high while the core is in reset");
+    if (rst_low_edges >= 2) begin
+      assert (!row_ready) else fail($sformatf("row_ready high in cycle %0d of the core reset, row_valid %0d", rst_low_edges, row_valid));
     end
 
     if (core_reset_seen && vox_prev_valid && !vox_prev_ready && rst_low_edges == 0) begin
@@ -400,6 +418,27 @@ module bp_engine_tb;
       assert (!row_ready) else fail("row_ready high while CTRL.ENABLE is 0");
     end
   end
+
+  // row stream waits at the pins
+
+  // the count after each cycle, which a read taken two edges later returns. A cycle with rst_n low, and the
+  // cycle after the last of them, clear the count instead of adding to it
+  always @(posedge clk) begin : row_wait_trace
+    logic [31:0] previous;
+    previous = row_wait_count[(cycle + 3) % 4];
+    if (!rst_n && row_wait_rst_n_before) row_reset_first = cycle;
+    if (!rst_n) row_reset_last = cycle;
+    if (rst_n && row_wait_rst_n_before) begin
+      row_wait_count[cycle % 4] = previous + 32'(row_valid && !row_ready);
+    end else begin
+      row_wait_count[cycle % 4] = '0;
+    end
+    row_wait_rst_n_before = rst_n;
+  end
+
+  function automatic logic [31:0] row_waits_at(int take);
+    return row_wait_count[(take + 2) % 4];
+  endfunction
 
   // axi master
 
@@ -455,7 +494,7 @@ module bp_engine_tb;
         axi_data[wr_cur.ticket] = wr_cur.data;
         axi_aborted[wr_cur.ticket] = 1'b0;
         axi_done[wr_cur.ticket] = 1'b1;
-        check_response(wr_cur, s_axi_bresp, '0, '0, '0, 0);
+        check_response(wr_cur, s_axi_bresp, '0, '0, '0, 0, '0);
         ctrl_write_open = 1'b0;
         s_axi_bready <= 1'b0;
         wr_phase = 0;
@@ -539,7 +578,7 @@ module bp_engine_tb;
         axi_data[rd_cur.ticket] = s_axi_rdata;
         axi_aborted[rd_cur.ticket] = 1'b0;
         axi_done[rd_cur.ticket] = 1'b1;
-        check_response(rd_cur, s_axi_rresp, s_axi_rdata, rd_ctrl_old, rd_ctrl_new, rd_epoch);
+        check_response(rd_cur, s_axi_rresp, s_axi_rdata, rd_ctrl_old, rd_ctrl_new, rd_epoch, rd_row_waits);
         s_axi_rready <= 1'b0;
         rd_phase = 0;
       end else if (rd_resp_wait > 0) begin
@@ -555,6 +594,12 @@ module bp_engine_tb;
         rd_ctrl_new = ctrl_model;
         rd_ctrl_old = ctrl_write_open ? ctrl_prev : ctrl_model;
         rd_epoch = reset_window > 0 ? -1 : reset_epoch;
+
+        // the taking edge ends clk cycle rd_take_cycle, which must be an AXI clock edge
+        rd_take_cycle = cycle;
+        axi_take_cycle[rd_cur.ticket] = cycle;
+        rd_row_waits = row_waits_at(cycle);
+        if (cycle % 2 != axi_parity) fail($sformatf("read taken at the edge that ends cycle %0d, not an AXI clock edge", cycle));
         rd_phase = 2;
         if (rd_resp_wait == 0) begin
           s_axi_rready <= 1'b1;
@@ -590,12 +635,13 @@ module bp_engine_tb;
 
   // register map
   function automatic void check_response(axi_request_t request, logic [1:0] resp, logic [31:0] data,
-                                         logic [31:0] ctrl_old, logic [31:0] ctrl_new, int epoch);
+                                         logic [31:0] ctrl_old, logic [31:0] ctrl_new, int epoch,
+                                         logic [31:0] row_waits);
     int index;
     bit mapped;
     string access;
     index = int'(request.addr[11:2]);
-    mapped = index <= 6;
+    mapped = index <= 7;
     access = $sformatf("%s of 0x%03h", request.write ? "write" : "read", request.addr);
     if (resp !== (mapped ? OKAY : SLVERR)) begin
       fail($sformatf("%s: response %0d, expected %0d", access, resp, mapped ? OKAY : SLVERR));
@@ -619,6 +665,15 @@ module bp_engine_tb;
             fail($sformatf("%s: counter went back from %0d to %0d", access, counter_floor[index], data));
           end
           counter_floor[index] = data;
+        end
+      end
+      7: begin
+        row_wait_reads++;
+        row_wait_last = data;
+        row_wait_takes.push_back(rd_take_cycle);
+        if (data !== row_waits) begin
+          fail($sformatf("%s taken at the end of cycle %0d: got ROW_WAITS %0d, expected %0d", access, rd_take_cycle,
+                         data, row_waits));
         end
       end
       default: begin
@@ -666,10 +721,9 @@ module bp_engine_tb;
       b_count = 0;
       ar_count = 0;
       r_count = 0;
-      if (axi_rst_low_edges >= 3) begin
-        assert (!s_axi_awready && !s_axi_wready && !s_axi_bvalid && !s_axi_arready && !s_axi_rvalid)
-          else fail("AXI valid or ready output high while axi_rst_n is low");
-      end
+      assert (!s_axi_awready && !s_axi_wready && !s_axi_bvalid && !s_axi_arready && !s_axi_rvalid)
+        else fail($sformatf("AXI valid or ready output high in cycle %0d of axi_rst_n low: awready=%0d wready=%0d bvalid=%0d arready=%0d rvalid=%0d",
+                            axi_rst_low_edges, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
       b_prev_valid = 1'b0;
       r_prev_valid = 1'b0;
       aw_prev_valid = 1'b0;
@@ -1139,6 +1193,36 @@ module bp_engine_tb;
       expect_reg(ADDR_CTRL, {20'd0, 4'(shift), 7'd0, enable});
     endtask
 
+    // ROW_WAITS reads while a stream runs, each checked at its taking edge. The spacing follows a fixed
+    // pattern rather than $urandom, so that the stream's own random choices stay those of the run without it
+    static task automatic poll_row_waits();
+      int ticket;
+      int k;
+      k = 0;
+      row_poll_running = 1'b1;
+      while (row_poll_enable) begin
+        axi_issue(ticket, 1'b0, ADDR_ROW_WAITS, .resp_wait(k % 2));
+        axi_wait(ticket);
+        wait_cycles(k * 7 % 23);
+        k++;
+      end
+      row_poll_running = 1'b0;
+    endtask
+
+    static task automatic row_poll_start();
+      row_poll_enable = 1'b1;
+      fork
+        poll_row_waits();
+      join_none
+    endtask
+
+    static task automatic row_poll_stop(string what);
+      row_poll_enable = 1'b0;
+      while (row_poll_running) @(negedge clk);
+      note($sformatf("%s: %0d ROW_WAITS reads checked, the last %0d", what, row_wait_reads, row_wait_last));
+      if (row_wait_reads < 10 || row_wait_last == 0) fail($sformatf("%s: no ROW_WAITS read saw a wait", what));
+    endtask
+
     // resets, called between clock edges
 
     static task automatic core_reset_begin(int length = CORE_RESET_MIN);
@@ -1169,10 +1253,12 @@ module bp_engine_tb;
       int t_discards;
       int t_slices;
       int t_status;
+      int t_waits;
       ctrl_before = ctrl_model;
       release_edge = cycle + CORE_RESET_MIN;
       core_reset_begin();
       axi_issue(across, 1'b0, ADDR_ID, .not_before(cycle + 2));
+      axi_issue(t_waits, 1'b0, ADDR_ROW_WAITS, .not_before(cycle + 2));
       wait_cycles(CORE_RESET_MIN);
       vox_expect(next_case, low_pct);
       axi_issue(t_ctrl, 1'b0, ADDR_CTRL, .not_before(release_edge));
@@ -1180,6 +1266,7 @@ module bp_engine_tb;
       axi_issue(t_discards, 1'b0, ADDR_DISCARDS, .not_before(release_edge));
       axi_issue(t_slices, 1'b0, ADDR_SLICES, .not_before(release_edge));
       axi_issue(t_status, 1'b0, ADDR_STATUS, .not_before(release_edge));
+      axi_issue(t_waits, 1'b0, ADDR_ROW_WAITS, .not_before(release_edge));
       row_start_case(next_case, gap_pct);
       if (!rst_n || !row_valid) fail("core reset did not end with the row beat offered");
       expect_ticket(across, ID_VALUE, "read of ID across the core reset");
@@ -1240,6 +1327,8 @@ module bp_engine_tb;
       if (status[0] != (cases[c].discards > 0)) begin
         fail($sformatf("case %s: STATUS.DISCARD %0d, expected %0d", cases[c].name, status[0], cases[c].discards > 0));
       end
+      reg_read(ADDR_ROW_WAITS, status);
+      note($sformatf("case %s: ROW_WAITS %0d", cases[c].name, status));
       note($sformatf("case %s done: %0d voxel beats, %0d slices, %0d mismatches (slice 0 to 3: %0d %0d %0d %0d)",
                      cases[c].name, vox_taken, vox_slices, vox_mismatches,
                      slice_mismatches[0], slice_mismatches[1], slice_mismatches[2], slice_mismatches[3]));
@@ -1284,7 +1373,10 @@ module bp_engine_tb;
       c = load_case("workload");
       program_ctrl(1'b1, cases[c].shift);
       vox_expect(c);
+      row_poll_start();
       row_start_case(c);
+      wait_stream_done({"case ", cases[c].name});
+      row_poll_stop("workload");
       finish_case(c);
       report_figure(c);
     endtask
@@ -1296,8 +1388,11 @@ module bp_engine_tb;
       vox_expect(c, 30);
       vox_stall_at = $urandom_range(cases[c].voxes * 6 / 10, cases[c].voxes / 10 + 1);
       vox_stall_len = $urandom_range(5000, 2000);
+      row_poll_start();
       row_start_case(c, 30);
       note($sformatf("stall of %0d cycles after voxel beat %0d", vox_stall_len, vox_stall_at));
+      wait_stream_done({"case ", cases[c].name});
+      row_poll_stop("back-pressure");
       finish_case(c);
       if (vox_stall_at > vox_taken) fail("the long stall was never applied");
     endtask
@@ -1373,6 +1468,215 @@ module bp_engine_tb;
       if (row_ptr >= row_end) note("the row stream had already ended at the voxel-stream reset");
       core_reset_restart(s, 0, 10);
       finish_case(s);
+
+      row_offered_across_resets();
+      row_waits_across_resets();
+    endtask
+
+    // CTRL.ENABLE 1 and the source offering flush beats through each core reset, from 0 to 3 cycles before rst_n
+    // falls. The core monitor sees row_ready low from the second cycle of each reset, so no beat is taken there
+    static task automatic row_offered_across_resets();
+      logic [64:0] beats [$];
+      int base;
+      int taken_first;
+      int limit;
+      for (int i = 0; i < 6; i++) beats.push_back({1'b1, 64'd0});
+      base = add_beats(beats);
+      program_ctrl(1'b1, int'(ctrl_model[11:8]));
+      vox_expect_nothing();
+      taken_first = 0;
+
+      for (int lead = 0; lead < 4; lead++) begin
+        wait_cycles(30);
+        row_hold_in_reset = 1'b1;
+        if (lead == 0) core_reset_begin();
+        row_start(base, beats.size());
+        if (lead > 0) begin
+          wait_cycles(lead - 1);
+          core_reset_begin();
+          @(negedge clk);
+        end
+
+        // first cycle with rst_n low
+        if (rst_n || !row_valid) fail($sformatf("no row beat offered as the core reset begins, %0d cycles after the first", lead));
+        if (row_ready) taken_first++;
+        wait_cycles(CORE_RESET_MIN);
+        row_hold_in_reset = 1'b0;
+
+        limit = cycle + 200;
+        while (row_ptr < row_end && cycle < limit) @(negedge clk);
+        if (row_ptr < row_end) fail($sformatf("%0d flush beats left after the core reset", row_end - row_ptr));
+      end
+      if (taken_first == 0) fail("no core reset began with a row beat taken in its first cycle");
+      note($sformatf("%0d of 4 core resets began with a row beat taken in their first cycle", taken_first));
+      row_stop();
+      core_reset();
+    endtask
+
+    // a ROW_WAITS read at the end of each clk cycle from two before a core reset to nine after its last. CTRL.ENABLE 0
+    // holds row_ready low and the source offers one beat through the resets, so that every cycle outside them waits
+    static task automatic row_waits_across_resets();
+      logic [64:0] beats [$];
+      int tickets [$];
+      int ticket;
+      int first;
+      int last;
+      string takes;
+      bit from_first [11];
+      bit from_last [10];
+      reg_write(ADDR_CTRL, {20'd0, ctrl_model[11:8], 8'h00});
+      beats.push_back({1'b1, 64'd0});
+      wait_cycles(20);
+      row_hold_in_reset = 1'b1;
+      row_start(add_beats(beats), 1);
+      wait_cycles(20);
+
+      // the reset begins 0 to 3 cycles later against the read cadence, and lasts 8 or 9 cycles
+      for (int round = 0; round < 8; round++) begin
+        row_wait_takes.delete();
+        for (int i = 0; i < 12; i++) begin
+          axi_issue(ticket, 1'b0, ADDR_ROW_WAITS);
+          tickets.push_back(ticket);
+        end
+        wait_cycles(6 + round % 4);
+        core_reset(CORE_RESET_MIN + round / 4);
+        foreach (tickets[i]) axi_wait(tickets[i]);
+        tickets.delete();
+        first = row_reset_first;
+        last = row_reset_last;
+        takes = "";
+        foreach (row_wait_takes[i]) begin
+          takes = $sformatf("%s %0d", takes, row_wait_takes[i] - first);
+          if (row_wait_takes[i] >= first - 2 && row_wait_takes[i] <= first + 8) from_first[row_wait_takes[i] - first + 2] = 1'b1;
+          if (row_wait_takes[i] >= last && row_wait_takes[i] <= last + 9) from_last[row_wait_takes[i] - last] = 1'b1;
+        end
+        note($sformatf("core reset in cycles %0d to %0d, ROW_WAITS read at the end of its cycles%s", first, last, takes));
+        wait_cycles(10);
+      end
+      if (!row_valid || row_ptr != row_load_base) fail("the held row beat was taken or withdrawn");
+      row_hold_in_reset = 1'b0;
+      row_stop();
+
+      foreach (from_first[i]) begin
+        if (!from_first[i]) fail($sformatf("no ROW_WAITS read taken %0d cycles after the first cycle of a core reset", i - 2));
+      end
+      foreach (from_last[i]) begin
+        if (!from_last[i]) fail($sformatf("no ROW_WAITS read taken %0d cycles after the last cycle of a core reset", i));
+      end
+    endtask
+
+    // STATUS bits 11:8 stay set from the cycle after a view's last beat until every partition has computed it, so
+    // a SHIFT write made as soon as they read 0 reaches only later views. Each round sends one view of a new tile
+    // to idle partitions, with partition r the last to fetch it, and the voxels of every tile hold its own SHIFT
+    static task automatic test_shift_change();
+      int shifts [4] = '{8, 13, 8, 13};
+      int round_cases [4];
+      int c;
+      int first_edge_reads;
+      // every view must open a new tile, so a tile number equal to the one before it is changed
+      foreach (round_cases[r]) begin
+        round_cases[r] = add_flat_case($sformatf("shift_change_%0d", r), r, 1, shifts[r]);
+        if (r > 0 && row_mem[cases[round_cases[r]].row_base + 1][31:16] == row_mem[cases[round_cases[r - 1]].row_base + 1][31:16]) begin
+          row_mem[cases[round_cases[r]].row_base + 1][16] ^= 1'b1;
+        end
+      end
+
+      // the four tiles lie one after another in the voxel store
+      c = case_count;
+      cases[c] = cases[round_cases[0]];
+      cases[c].name = "shift_change";
+      cases[c].voxes = 4 * TILE_BEATS;
+      cases[c].views = 5;
+      cases[c].slices = 16;
+      cases[c].stream_views = 5;
+      cases[c].open_at_end = 1'b0;
+      case_count++;
+
+      program_ctrl(1'b1, shifts[0]);
+      vox_expect(c);
+      first_edge_reads = 0;
+      foreach (round_cases[r]) shift_change_round(round_cases[r], r, shifts[(r + 1) % 4], first_edge_reads);
+      if (first_edge_reads == 0) fail("no STATUS read taken at the first AXI clock edge after a view's last beat");
+
+      // drain-only view of the last round
+      row_start(cases[round_cases[3]].row_base + 1 + VIEW_BEATS, 6);
+      finish_case(c);
+    endtask
+
+    // STATUS reads back to back from a few beats before the view's last one, each queued behind the one in
+    // flight. The first AR waits one AXI cycle more in each round and the last two rounds start a cycle later,
+    // so that the rounds read at every phase after the last beat
+    static task automatic shift_change_round(int c, int round, int next_shift, inout int first_edge_reads);
+      int current;
+      int next;
+      int write;
+      int offset;
+      int first_offset;
+      int reads_after;
+      int limit;
+      bit written;
+      bit busy_seen;
+      bit busy_again;
+      logic [3:0] busy;
+      logic [3:0] busy_all;
+      logic [31:0] status;
+
+      // partitions idle, the tile of the previous round open
+      limit = cycle + 20_000;
+      do reg_read(ADDR_STATUS, status); while (status[11:8] != '0 && cycle < limit);
+      if (status != {16'd0, round > 0 ? 4'hF : 4'h0, 12'd0}) fail($sformatf("round %0d: STATUS %h before its view", round, status));
+      wait_cycles(round / 2);
+      row_start(cases[c].row_base + (round > 0 ? 1 : 0), VIEW_BEATS + (round > 0 ? 0 : 1));
+      while (row_end - row_ptr > 3) @(negedge clk);
+
+      axi_issue(next, 1'b0, ADDR_STATUS, .aw_wait(round));
+      busy_all = 4'hF;
+      first_offset = -1;
+      busy_seen = 1'b0;
+      busy_again = 1'b0;
+      written = 1'b0;
+      reads_after = 0;
+      limit = cycle + 20_000;
+      while (reads_after < 16 && cycle < limit) begin
+        current = next;
+        axi_issue(next, 1'b0, ADDR_STATUS);
+        axi_wait(current);
+        if (row_ptr < row_end || axi_take_cycle[current] <= row_last_cycle) continue;
+
+        // taken at or after the edge that follows the last beat
+        offset = axi_take_cycle[current] - row_last_cycle;
+        busy = axi_data[current][11:8];
+        if (first_offset < 0) first_offset = offset;
+        if (offset <= 2) first_edge_reads++;
+        if ((busy & ~busy_all) != '0 && !busy_again) begin
+          busy_again = 1'b1;
+          fail($sformatf("round %0d: STATUS %h read %0d cycles after the view's last beat shows a partition busy that an earlier read showed idle",
+                         round, axi_data[current], offset));
+        end
+        busy_all &= busy;
+        if (busy == 4'hF) busy_seen = 1'b1;
+
+        // the write that software makes once the row stream is idle and every partition reads idle
+        if (!written && busy == '0) begin
+          if (!busy_seen) begin
+            fail($sformatf("round %0d: STATUS %h read %0d cycles after the view's last beat, with no read before it showing the partitions busy",
+                           round, axi_data[current], offset));
+          end
+          if (row_valid) fail($sformatf("round %0d: row stream not idle at the SHIFT write", round));
+          axi_issue(write, 1'b1, ADDR_CTRL, {20'd0, 4'(next_shift), 8'h01});
+          written = 1'b1;
+          note($sformatf("round %0d: first STATUS read %0d cycles after the view's last beat, bits 11:8 read 0 at %0d, SHIFT %0d written",
+                         round, first_offset, offset, next_shift));
+        end
+        if (written && axi_done.exists(write)) reads_after++;
+      end
+      axi_wait(next);
+      if (!written) begin
+        fail($sformatf("round %0d: partitions still busy %0d cycles after the view's last beat", round, cycle - row_last_cycle));
+        return;
+      end
+      axi_wait(write);
+      if (int'(ctrl_model[11:8]) != next_shift) fail($sformatf("round %0d: SHIFT %0d after the write", round, ctrl_model[11:8]));
     endtask
 
     static task automatic test_reset_axi();
@@ -1382,6 +1686,7 @@ module bp_engine_tb;
       int t_read;
       int t_ctrl;
       int t_status;
+      int t_after;
       int rows_before;
       int edge0;
       int quiet_since;
@@ -1410,16 +1715,22 @@ module bp_engine_tb;
         end
       end
 
-      // a write and a read in flight
+      // a write response and read data in flight, their readies held low into the reset
       axi_issue(t_write, 1'b1, ADDR_CTRL, {20'd0, 4'(cases[c].shift), 8'h01}, 4'hF, 0, 0, 1000);
       axi_issue(t_read, 1'b0, ADDR_STATUS, .resp_wait(1000));
       while (!(wr_phase == 2 && rd_phase == 2)) @(negedge clk);
       wait_cycles(3);
       align_to_aclk();
+      if (!(s_axi_bvalid && !s_axi_bready && s_axi_rvalid && !s_axi_rready)) begin
+        fail("the write response and the read data are not both waiting as the AXI reset begins");
+      end
       edge0 = cycle;
       axi_reset_begin();
       wait_cycles(2);
+
+      // a read and a write offered in the first axi_clk cycle after the reset
       axi_issue(t_ctrl, 1'b0, ADDR_CTRL, .not_before(edge0 + 2 * AXI_RESET_MIN));
+      axi_issue(t_after, 1'b1, ADDR_STATUS, 32'h0, .not_before(edge0 + 2 * AXI_RESET_MIN));
       axi_issue(t_status, 1'b0, ADDR_STATUS, .not_before(edge0 + 2 * AXI_RESET_MIN));
       axi_wait(t_write);
       axi_wait(t_read);
@@ -1428,6 +1739,8 @@ module bp_engine_tb;
       if (axi_aborted[t_ctrl] || axi_data[t_ctrl] !== CTRL_RESET) begin
         fail($sformatf("CTRL after the AXI reset read %h, expected %h", axi_data[t_ctrl], CTRL_RESET));
       end
+      axi_wait(t_after);
+      if (axi_aborted[t_after]) fail("write offered in the first cycle after the AXI reset aborted");
       axi_wait(t_status);
 
       // the row stream stops, the core finishes what it holds
@@ -1453,7 +1766,7 @@ module bp_engine_tb;
 
     static task automatic poll_registers();
       logic [11:0] addresses [$] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_VIEWS, ADDR_DISCARDS, ADDR_SLICES,
-                                     ADDR_BANK_WAITS, 12'h01C, 12'h400, 12'hFFC};
+                                     ADDR_BANK_WAITS, ADDR_ROW_WAITS, 12'h400, 12'hFFC};
       int ticket;
       poll_running = 1'b1;
       while (poll_enable) begin
@@ -1533,7 +1846,7 @@ module bp_engine_tb;
       logic [31:0] data;
       logic [64:0] beats [$];
       int base;
-      logic [11:0] unmapped [$] = '{12'h01C, 12'h020, 12'h03C, 12'h100, 12'h7FC, 12'h800, 12'hFFC, 12'hFFF};
+      logic [11:0] unmapped [$] = '{12'h020, 12'h03C, 12'h100, 12'h7FC, 12'h800, 12'hFFC, 12'hFFF};
 
       // identity and reset values
       expect_reg(ADDR_ID, ID_VALUE);
@@ -1545,6 +1858,7 @@ module bp_engine_tb;
       expect_reg(ADDR_SLICES, 0);
       reg_read(ADDR_BANK_WAITS, data);
       if (data != 0) fail($sformatf("BANK_WAITS %0d after reset", data));
+      expect_reg(ADDR_ROW_WAITS, 0);
 
       // CTRL byte lanes
       reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
@@ -1580,6 +1894,8 @@ module bp_engine_tb;
       expect_reg(ADDR_SLICES, 0);
       reg_write(ADDR_BANK_WAITS, 32'h1234_5678);
       expect_reg(ADDR_BANK_WAITS, 0);
+      reg_write(ADDR_ROW_WAITS, 32'h1234_5678);
+      expect_reg(ADDR_ROW_WAITS, 0);
       reg_write(ADDR_STATUS, 32'hFFFF_FFFE);
       expect_reg(ADDR_STATUS, 0);
 
@@ -1627,6 +1943,15 @@ module bp_engine_tb;
       row_start(base, 2);
       wait_cycles(300);
       if (row_ptr != base) fail($sformatf("%0d row beats taken with CTRL.ENABLE 0", row_ptr - base));
+
+      // ROW_WAITS counts the held beat, and writes to it change nothing while it counts
+      reg_read(ADDR_ROW_WAITS, data);
+      if (data < 250) fail($sformatf("ROW_WAITS %0d after 300 cycles of a beat held off", data));
+      reg_write(ADDR_ROW_WAITS, 32'h0);
+      reg_read(ADDR_ROW_WAITS, data);
+      reg_write(ADDR_ROW_WAITS, 32'hFFFF_FFFF, 4'hF, 2, 0, 3);
+      reg_write(ADDR_ROW_WAITS | 12'h3, 32'h0, 4'b0001);
+      reg_read(ADDR_ROW_WAITS, data);
 
       // discard and W1C
       reg_write(ADDR_CTRL, 32'h0000_0801);
@@ -1704,6 +2029,7 @@ module bp_engine_tb;
         "reset_both": test_reset_both();
         "axi": test_axi();
         "enable": test_enable();
+        "shift_change": test_shift_change();
         "geometry": test_stream("geometry");
         "short": test_stream("short");
         "tile28": test_stream("tile28");
@@ -1750,6 +2076,10 @@ module bp_engine_tb;
     ctrl_model = CTRL_RESET;
     ctrl_prev = CTRL_RESET;
     vox_stall_at = -1;
+    row_hold_in_reset = 1'b0;
+    row_poll_enable = 1'b0;
+    row_poll_running = 1'b0;
+    row_wait_reads = 0;
     core_reset_left = 2 * CORE_RESET_MIN;
     axi_reset_left = 2 * AXI_RESET_MIN;
 

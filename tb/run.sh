@@ -61,9 +61,10 @@ done <<RUNS
 +test=axi +axi_parity=1
 +test=reset_both +seed=2 +axi_parity=1
 +test=enable +seed=3 +axi_parity=1
++test=shift_change
 RUNS
 
-awk '{ for (i = 1; i <= NF; i++) if ($i == "pass" || $i == "FAIL") total += $(i + 1) } END { printf "run time of the twelve runs: %.2f s\n", total }' $summary
+awk '{ for (i = 1; i <= NF; i++) if ($i == "pass" || $i == "FAIL") total += $(i + 1) } END { printf "run time of the thirteen runs: %.2f s\n", total }' $summary
 
 run $out/obj_tile28/Vbp_engine_tb +test=tile28
 

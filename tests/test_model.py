@@ -175,6 +175,49 @@ class Engine(unittest.TestCase):
         self.assertEqual(set(voxel_pairs(result.vox)), {(-2147482649, -2147482649)})
 
 
+class RowWaits(unittest.TestCase):
+    wait = (1, 0, 1)
+    idle = (0, 0, 1)
+
+    def test_two_edges(self):
+        trace = [self.idle] * 3 + [self.wait] + [self.idle] * 6
+        self.assertEqual(bp_model.row_waits(trace), [0] * 5 + [1] * 5)
+
+    def test_handshake(self):
+        trace = [(1, 1, 1), (0, 0, 1), (0, 1, 1), (1, 0, 1)] + [self.idle] * 2
+        self.assertEqual(bp_model.row_waits(trace), [0] * 5 + [1])
+
+    def test_reset(self):
+        first, last = 10, 17
+        trace = [self.wait] * 30
+        for n in range(first, last + 1):
+            trace[n] = (1, 0, 0)
+        reads = bp_model.row_waits(trace)
+        self.assertEqual(reads[first], first - 1)
+        self.assertEqual(reads[first + 1], first)
+        self.assertEqual(reads[first + 2:last + 4], [0] * (last - first + 2))
+        self.assertEqual(reads[last + 4:last + 7], [1, 2, 3])
+
+    def test_one_cycle_reset(self):
+        trace = [self.wait] * 12
+        trace[5] = (1, 0, 0)
+        self.assertEqual(bp_model.row_waits(trace), [0, 0, 1, 2, 3, 4, 5, 0, 0, 1, 2, 3])
+
+    def test_resets_one_cycle_apart(self):
+        trace = [self.wait] * 14
+        trace[3] = trace[5] = (1, 0, 0)
+        self.assertEqual(bp_model.row_waits(trace), [0, 0, 1, 2, 3, 0, 0, 0, 0, 1, 2, 3, 4, 5])
+
+    def test_reset_clears_held_count(self):
+        trace = [self.idle] * 2 + [(0, 0, 0)] * 8 + [self.idle] * 4
+        self.assertEqual(bp_model.row_waits(trace, 77), [77] * 4 + [0] * 10)
+
+    def test_wrap(self):
+        trace = [self.wait] * 5
+        self.assertEqual(bp_model.row_waits(trace, bp_model.MASK32 - 1),
+                         [bp_model.MASK32 - 1, bp_model.MASK32 - 1, bp_model.MASK32, 0, 1])
+
+
 class Cases(unittest.TestCase):
     def test_short_case(self):
         folder = TESTS / "cases" / "short"

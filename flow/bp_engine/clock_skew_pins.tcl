@@ -8,21 +8,21 @@ proc skew_loads { net } {
   return $loads
 }
 
-# the point at which a routed wire comes down to a pin on Metal1: the detailed router's wires name no pins
-proc skew_access { ops iterm } {
-  set box [$iterm getBBox]
-  set layer ""
-  foreach op $ops {
-    switch -- [lindex $op 0] {
-      PATH { set layer [lindex $op 2] }
-      POINT - POINT_EXT { lassign [lrange $op 2 3] x y }
-      TECH_VIA - VIA {
-        if { $layer eq "Metal1" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
-          return [list $x $y]
-        }
-        set layer ""
-      }
+# each chain cell out: its output net's loads join its input net. gives the joined nets that remain.
+proc skew_join { names } {
+  set block [ord::get_db_block]
+  set joined {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach load [skew_loads $output] {
+      $load disconnect
+      $load connect $input
     }
+    odb::dbNet_destroy $output
+    odb::dbInst_destroy $inst
+    lappend joined [$input getName]
   }
-  return {}
+  return [lsort -unique [lmap name $joined { expr { [$block findNet $name] ne "NULL" ? $name : [continue] } }]]
 }

@@ -66,8 +66,7 @@ proc skew_trunk { net } {
   return [expr { $rule ne "NULL" && [$rule getName] eq $::trunk_ndr_name }]
 }
 
-# a chain cell can go when it buffers one trunk net into another with one load, and both wires come down to its
-# pins on Metal1
+# a chain cell can go when it buffers one routed trunk net into another with one load
 proc skew_removable { inst } {
   if { ![string match clk_pad* [$inst getName]] } {
     return 0
@@ -77,12 +76,7 @@ proc skew_removable { inst } {
   if { $input eq "NULL" || $output eq "NULL" || ![skew_trunk $input] || ![skew_trunk $output] } {
     return 0
   }
-  if { [llength [skew_loads $output]] != 1 || [$input getWire] eq "NULL" || [$output getWire] eq "NULL" } {
-    return 0
-  }
-  set a [skew_access [trunk_hold_ops $input] [$inst findITerm A]]
-  set x [skew_access [trunk_hold_ops $output] [$inst findITerm X]]
-  return [expr { [llength $a] && [llength $x] }]
+  return [expr { [llength [skew_loads $output]] == 1 && [$input getWire] ne "NULL" && [$output getWire] ne "NULL" }]
 }
 
 # the top's register clock pins of clk and axi_clk, clock gates and macros aside

@@ -32,10 +32,12 @@ set_output_delay {*}$outside -max $port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports at the tester's budget
-# the inputs keep the hold budget of the functional mode, since the top's registers drive them in shift too
+# the top's registers drive the inputs in shift too, so they hold with the top's skew share as in functional mode
+set top_skew_share 0.35
+set input_hold [expr {-$top_skew_share}]
 set functional_inputs [get_ports {rst_n rs_gnt rs_data[*] view_valid drain_credit cfg_slice[*] cfg_shift[*]}]
 set functional_outputs [get_ports {rs_req rs_bank[*] rs_addr[*] view_fetched drain_valid drain_data[*] drain_last status[*]}]
 set_input_delay {*}$outside -max $port_delay $functional_inputs
-set_input_delay {*}$outside -min -0.25 $functional_inputs
+set_input_delay {*}$outside -min $input_hold $functional_inputs
 set_output_delay {*}$outside -max $port_delay $functional_outputs
 set_output_delay {*}$outside -min 0.0 $functional_outputs

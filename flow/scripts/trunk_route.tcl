@@ -10,45 +10,28 @@ proc trunk_route_nets { } {
   return $nets
 }
 
-# trunk nets off their layers, for the log
+# trunk nets off their layers, for the log: wires below Metal4 beyond a via's landing (rules_trunk_ndr.tcl)
 proc trunk_route_faults { } {
-  set limit [ord::microns_to_dbu 5.0]
   set faults 0
-  set longest 0
+  set shapes 0
   set unrouted 0
   foreach net [trunk_route_nets] {
-    set wire [$net getWire]
-    if { $wire eq "NULL" } {
+    if { [$net getWire] eq "NULL" } {
       incr unrouted
       continue
     }
-    set bad 0
-    set it [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set pshape [odb::dbWirePathShape]
-    $it begin $wire
-    while { [$it getNextPath $path] } {
-      while { [$it getNextShape $pshape] } {
-        set box [$pshape cget -shape]
-        if { [$box isVia] || [[$box getTechLayer] getName] in $::trunk_ndr_layers } {
-          continue
-        }
-        set width [expr { min([$box getDX], [$box getDY]) }]
-        set length [expr { max([$box getDX], [$box getDY]) - $width }]
-        if { $length > $limit } {
-          set bad 1
-          set longest [expr { max($longest, $length) }]
-        }
-      }
+    set found [llength [trunk_landing_faults $net]]
+    if { $found } {
+      incr faults
+      incr shapes $found
     }
-    incr faults $bad
   }
-  return [list $faults [llength [trunk_route_nets]] [ord::dbu_to_microns $longest] $unrouted]
+  return [list $faults [llength [trunk_route_nets]] $shapes $unrouted]
 }
 
 proc trunk_route_report { stage } {
-  lassign [trunk_route_faults] faults count longest unrouted
-  utl::report "trunk nets after $stage: $faults of $count off their layers (longest [format %.2f $longest] um),\
+  lassign [trunk_route_faults] faults count shapes unrouted
+  utl::report "trunk nets after $stage: $faults of $count off their layers ($shapes shapes beyond a via's landing),\
     $unrouted unrouted"
   return $faults
 }
@@ -368,11 +351,13 @@ proc trunk_hold_shapes { net ops } {
 
 # the trunk is held as special wiring while the rest is routed: the detailed router reads a routed net with a
 # non-default rule back at the default width, and keeps special wiring as it is.
-proc trunk_hold { file } {
+proc trunk_hold { file { nets {} } } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set nets [trunk_route_nets]
-  trunk_route_report "routing, before the hold"
+  if { ![llength $nets] } {
+    set nets [trunk_route_nets]
+    trunk_route_report "routing, before the hold"
+  }
   trunk_wires_write $nets $file
   foreach net $nets {
     set ops [trunk_hold_ops $net]
