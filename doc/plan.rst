@@ -123,6 +123,21 @@ partition reports a view fetched only when the last word is in its own
 register, so the SRAM has performed the last read and a later write to the
 slot never meets a read on one address.
 
+``ROW_WAITS`` is one more ``bp_engine_counter`` in the core domain. Its
+count input is the row skid's port registers, a beat held in the pin
+register while the ``row_ready`` that the source saw was low, so the counted
+cycles are exactly the pin cycles of a refused offer, two cycles late. It is
+reset by the core reset's first register, the one that also resets those
+port registers, rather than by the late reset of the other counters, so
+that no counted cycle is lost or doubled at the end of a reset.
+
+The busy bits of ``STATUS`` combine each partition's own status with the
+views in flight ahead of it: the last beats held in the skid buffer and its
+pin register, the write path's accept and publish registers, and the
+partition's pending slots in the slot controller. Each stage holds the view
+until the next one has it, so no read between the last beat at the port and
+the partition's start of the view finds the partition idle.
+
 Crossbar
 ~~~~~~~~
 
@@ -469,39 +484,3 @@ Budgets
      - 3% per rail flat, 1.5% inside a partition and 1.5% at the top.
    * - Cells
      - 17,000 per partition and 12,500 for the top's own logic.
-
-Engineering change orders
--------------------------
-
-Release 1.2 adds the ``ROW_WAITS`` register (Interface of Amudarya-BP,
-Setup) to the routed top of release 1.1 as a functional ECO. The RTL and
-flow scripts that build the released top stay as they are. The RTL and
-testbench changes are patches that the build applies to a copy of the
-sources, and the ECO stage edits the released routed database of
-``bp_engine``. The partitions, their views and their GDS are not touched.
-
-The counter is one more ``bp_engine_counter`` in the core domain. Its count
-input is the row skid's port registers, a beat held in the pin register
-while the ``row_ready`` that the source saw was low, so the counted cycles
-are exactly the pin cycles of a refused offer, two cycles late. It is reset
-by the core reset's first register, the one that also resets those port
-registers, rather than by the late reset of the other counters, so that no
-counted cycle is lost or doubled at the end of a reset. The AXI slave reads
-it as register 7, and a write to it is answered ``OKAY`` like the other
-read-only registers.
-
-The ECO stage derives its edits from a synthesis of the patched copy with
-the released settings. It compares the released and the patched netlists
-by simulation over their common registers and ports, removes the released
-logic that served only the endpoints whose function changed (the read data,
-read response and write response registers of the AXI slave), and adds the
-patched synthesis's logic for them and for the new counter. The new cells
-are placed in free sites of the south strip beside the AXI slave, with
-every released cell locked. The one gate of the count input stands beside
-the row skid, so the released row-stream nets see one gate input. The
-counter's flops are scan flops in the top's chain on ``scan_in[19]``, and
-they are clocked by four new leaf buffers on spare leaf pins of the
-``clk`` tree within 150 um, since the nearest leaves with spare fanout
-were 600 um away, and their wires broke sign-off's limit on clock
-transitions. Only new and changed nets
-are repaired and routed, with the clock trunk held as routed.

@@ -44,7 +44,7 @@ if { [llength $removed] } {
   trunk_wires_load $::env(SKEW_WIRES) "joined over the removed chain cells, routed again"
   lassign [trunk_route_faults] faults
   if { $faults > 0 } {
-    utl::error FLW 986 "the joined trunk nets have $faults nets off their layers"
+    utl::error FLW 994 "the joined trunk nets have $faults nets off their layers"
   }
 }
 check_placement -verbose

@@ -8,15 +8,16 @@ source $::env(RULES_DIR)/trunk_route.tcl
 source $::env(ENGINE_DIR)/clock_skew_pins.tcl
 set block [ord::get_db_block]
 
-# the chain cells taken out inside the incremental global route, which routes again the nets whose pins change
-global_route -start_incremental
+# the chain cells taken out, and guides for every net from a global route of its own: the incremental global
+# router did not take the joined nets up, as the trunk nets carry no guides after their detailed route. the
+# detailed router routes again only the nets without a wire.
 set joined [lmap name [skew_join $::env(SKEW_CELLS)] { $block findNet $name }]
-global_route -end_incremental -verbose
 foreach net $joined {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -verbose
 
 # the joined nets alone on the trunk layers, the other trunk nets held as special wiring (trunk_route.tcl).
 # the detailed router keeps the layer range of its first run in a session.
@@ -34,6 +35,6 @@ set violations [detailed_route_num_drvs]
 trunk_release $::env(RESULTS_DIR)/6_0_skew_held.tcl
 utl::report "joined trunk nets routed again: [llength $joined], router violations $violations"
 if { $violations > 0 } {
-  utl::error FLW 987 "the joined trunk nets have $violations router violations"
+  utl::error FLW 995 "the joined trunk nets have $violations router violations"
 }
 trunk_wires_write $joined $::env(SKEW_WIRES)

@@ -8,6 +8,7 @@ set ::eco_pre_route $::env(ENGINE_DIR)/pre_route.tcl
 # the scan chains' test mode is held at 0 in the flow's constraints, and sign-off still judges its wires
 set ::eco_case_ports test_mode
 set ::eco_fill_cells $::env(ECO_FILL_CELLS)
+set ::eco_estimate_again 1
 
 # the top's registers rebalanced first, so that the repair times the clock arrivals that sign-off reads
 source $::env(ENGINE_DIR)/clock_skew.tcl

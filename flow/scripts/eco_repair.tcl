@@ -1,7 +1,8 @@
 # repair of a routed level against its own extraction, the last stage before the final report. it runs in the
 # density fill step's session, which has loaded 5_route.odb and copied it to 6_1_fill.odb, and it writes
 # 6_1_fill.odb again. the level's hook sets ::eco_pre_route (the level's routing hook), ::eco_case_ports (ports
-# held by case analysis in the flow's constraints that sign-off still judges electrically) and ::eco_fill_cells.
+# held by case analysis in the flow's constraints that sign-off still judges electrically), ::eco_fill_cells
+# and, where it is needed, ::eco_estimate_again.
 set block [ord::get_db_block]
 source $::eco_pre_route
 
@@ -265,6 +266,18 @@ foreach miss $misses {
 utl::report "hold cells beside the registers: $held of [llength $misses]"
 
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+
+# the resizer reads the nets that changed since the incremental global route began from their global routes,
+# and at the top a net whose driver pin spans two routing cells stopped this repair (RSZ-0074, found route to 1
+# pins, expected 2, engine-route-17). a level that sets ::eco_estimate_again gets placement estimates under the
+# extraction again first. the nets split by hold cells keep their extracted wire without the moved pin, which
+# the SPEF reader names (STA-1651).
+if { [info exists ::eco_estimate_again] && $::eco_estimate_again } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+  }
+}
 eco_repair_design
 
 # new and resized cells
