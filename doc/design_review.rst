@@ -377,10 +377,11 @@ make target.
      - medium
      - A step before the repair stage times the routed top's own
        extraction at sign-off's scale and takes out chain cells whose
-       registers are all late, joining their two trunk nets over a Metal1
-       strap so that no trunk net is routed again.
+       registers are all late, and each joined trunk net is routed again on
+       the trunk layers (S28).
      - engine-route-16: three cells out, skew 0.288 ns at the slow corner
-       (``make clock-engine``), rule report 0 trunk nets at fault.
+       (``make clock-engine``). engine-route-17: one cell out, skew in the
+       Runs table.
    * - S21
      - ROW_WAITS counts at the row skid's port registers at the west edge,
        and its counter sits beside the AXI slave in the south strip, about
@@ -422,3 +423,56 @@ make target.
        points, at most 16, and equals the new net on every assignment of
        them.
      - engine-eco-1 and engine-eco-2: sign-off ``equiv`` passes.
+   * - S25
+     - A view whose last beat had been taken at the row port was seen by no
+       ``STATUS`` busy bit while it sat in the skid buffer, the write
+       path's registers, the slot controller or a partition's input
+       register. Every read up to 13 cycles after the beat showed the
+       partitions idle, so a ``CTRL.SHIFT`` change made by the manual's
+       rule reached a view sent before it.
+     - high
+     - Each busy bit also holds while a last beat is in the skid buffer or
+       its pin register, while the write path's accept and publish
+       registers hold a view, and while the partition has a pending slot.
+     - ``test=shift_change``: back-to-back ``STATUS`` reads from the first
+       cycle after the last beat, the ``SHIFT`` write as soon as one reads
+       idle, and every voxel against the model (4,608 of 4,608 beats wrong
+       on the design before the fix).
+   * - S26
+     - The AXI slave's valid and ready outputs and ``row_ready`` took the
+       registered reset through their data inputs, one edge after the logic
+       behind them entered reset. ``s_axi_bvalid`` and ``s_axi_rvalid``
+       stayed high for two ``axi_clk`` edges of an AXI reset, a transfer
+       could be taken at the second, and a row beat taken in the second
+       cycle of a core reset was lost.
+     - high
+     - The five AXI outputs are gated by ``axi_rst_n`` at the pin, and the
+       slave's takes use the gated readies. ``row_ready``'s register takes
+       ``rst_n`` at the pin, so it is low from the reset's second cycle.
+     - ``test=reset_axi`` with a read and a write response waiting as the
+       reset begins, and the port monitors, which check every cycle with
+       the reset low at the pin; ``test=reset_core`` offers a beat across
+       four core resets.
+   * - S27
+     - The partition's shift-mode constraints gave its inputs a hold budget
+       of 0.25 ns, 0.1 ns more lenient than the top's 0.35 ns skew share
+       that the functional mode uses, although the top's registers drive
+       those inputs in shift mode too.
+     - medium
+     - The shift-mode budget is derived from the same share.
+     - slice-route-7: sign-off ``slack`` passes in shift mode with it,
+       removal at the fast corner +0.113 ns (``rst_n`` into
+       ``u_fetch.slot[1]``).
+   * - S28
+     - The rule report counted a trunk wire below Metal4 only when it was
+       longer than 5 um, an allowance that the manufacturability rules do
+       not give, and the skew step joined a removed chain cell's two trunk
+       nets by a Metal1 strap.
+     - medium
+     - Any Metal1 to Metal3 shape of a trunk net is a fault unless it is a
+       via's landing, within the vias' enclosures or as long as the
+       layer's minimum area needs. The skew step routes a joined net again
+       on Metal4 and Metal5.
+     - ``make rules-slice rules-engine``: 0 of 188 and 0 of 543 trunk nets
+       at fault in slice-route-7 and engine-route-17. ``make
+       rules-bad-trunk`` names a trunk net with a 1.2 um Metal3 wire.

@@ -1,17 +1,17 @@
 name,figure,value
 bp_engine,bench_updates_per_cycle,8
-bp_engine,cell_area_um2,355936
+bp_engine,cell_area_um2,359445
 bp_engine,core_area_um2,7.20609e+06
 bp_engine,die_area_um2,7.23532e+06
 bp_engine,excepted_endpoints,0
 bp_engine,exceptions,2
-bp_engine,hold_slack_ns,0.052116
+bp_engine,hold_slack_ns,0.032345
 bp_engine,period_ns,8.6806
-bp_engine,power_mw,122.32
-bp_engine,setup_slack_ns,0.156387
-bp_engine,synth_cells,10853
-bp_engine,timed_endpoints,12692
-bp_engine,wire_length_um,1.55838e+06
+bp_engine,power_mw,122.627
+bp_engine,setup_slack_ns,0.194943
+bp_engine,synth_cells,11130
+bp_engine,timed_endpoints,12838
+bp_engine,wire_length_um,1.5747e+06
 bp_engine_eco,bench_updates_per_cycle,8
 bp_engine_eco,cell_area_um2,360476
 bp_engine_eco,core_area_um2,7.20609e+06

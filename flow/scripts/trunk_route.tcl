@@ -62,6 +62,10 @@ proc trunk_route_antenna_pins { names report } {
 # trunk antenna diodes
 # placed from check_antennas on the detailed routes, since repair_antennas works from the global routes here,
 # which put a 190-sink trunk net under the limit that its detailed route breaks
+# the top's balancing cells stand beside the loads that they delay, so a sg13g2_buf_1 among them ends a long
+# Metal4 wire with a gate of 0.18 um2. diodes beside two of them stayed over the limit through every round in
+# engine-route-17 (ratios 260 and 301 against 200), as the router joined the diodes over Metal5. such a cell is
+# made a sg13g2_buf_4 (0.31 um2 of gate) instead, and the nets at both its pins are routed again.
 proc trunk_route_antennas { report rounds } {
   set block [ord::get_db_block]
   set names {}
@@ -69,6 +73,7 @@ proc trunk_route_antennas { report rounds } {
     lappend names [$net getName]
   }
   set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set larger [[ord::get_db] findMaster sg13g2_buf_4]
   set added 0
   for { set round 1 } { $round <= $rounds } { incr round } {
     set pins [trunk_route_antenna_pins $names $report]
@@ -86,6 +91,22 @@ proc trunk_route_antennas { report rounds } {
         utl::error FLW 971 "trunk antenna repair: pin $pin_name not found"
       }
       set inst [$iterm getInst]
+      if { [string match clk_pad* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_1" } {
+        $inst swapMaster $larger
+        lappend diodes $inst
+        lappend ::trunk_route_swapped $inst
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if { [$other isOutputSignal] && $other_net ne "NULL" && $other_net ni $nets && [$other_net getWire] ne "NULL" } {
+            lappend nets $other_net
+          }
+        }
+        if { $net ni $nets } {
+          lappend nets $net
+        }
+        utl::report "trunk antenna repair: [$inst getName] made a sg13g2_buf_4"
+        continue
+      }
       set diode [odb::dbInst_create $block $master trunk_diode_$added]
       incr added
       lassign [$inst getLocation] x y
@@ -129,6 +150,7 @@ proc trunk_route_antennas { report rounds } {
 proc trunk_route_alone { wires_file diodes_file } {
   set block [ord::get_db_block]
   set trunk [trunk_route_nets]
+  set ::trunk_route_swapped {}
 
   # other nets' guides set aside
   set saved {}
@@ -165,9 +187,9 @@ proc trunk_route_alone { wires_file diodes_file } {
   }
   trunk_wires_write $trunk $wires_file
   set ch [open $diodes_file w]
-  puts $ch "# antenna diodes of the clock trunk nets, written by trunk_route_alone (trunk_route.tcl)"
+  puts $ch "# antenna diodes of the clock trunk nets, and balancing cells made larger, written by trunk_route_alone (trunk_route.tcl)"
   foreach inst [$block getInsts] {
-    if { [string match trunk_diode_* [$inst getName]] } {
+    if { [string match trunk_diode_* [$inst getName]] || $inst in $::trunk_route_swapped } {
       puts $ch [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
         [[[$inst findITerm A] getNet] getName]]
     }
@@ -195,7 +217,16 @@ proc trunk_route_apart { } {
       continue
     }
     lassign $line name master_name x y orient net_name
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      $inst swapMaster $master
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      utl::report "trunk antenna repair: $name made a $master_name"
+      continue
+    }
+    set diode [odb::dbInst_create $block $master $name]
     $diode setOrient $orient
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED

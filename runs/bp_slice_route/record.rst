@@ -645,3 +645,34 @@ it too.
    * - Trunk nets off their layers (rule report)
      - 0 of 187
      - 0 of 188
+
+slice-route-7
+-------------
+
+The partition was built again from an empty build folder with the scripts
+of slice-route-6, in the build of the engineering change that follows
+release 1.2's work (STATUS and reset ports at the top, the partition's
+shift-mode hold budget, the strict trunk rule). None of the partition's RTL
+or flow settings changed. Every excerpt in this folder and the layout
+picture came out byte for byte as slice-route-6 wrote them, so the
+partition's layout is slice-route-6's.
+
+Two things changed in how it is judged. The shift-mode constraints now give
+the functional inputs the top's 0.35 ns skew share as their hold budget, as
+the functional mode does (0.25 ns before). The whole sign-off run passes
+with it at 30 checks. The closest check in shift mode is the removal of
+``rst_n`` through the test-mode bypass at the fast corner:
+
+::
+
+  removal/shift/fast_1p32V_m40C 0.1125 ns (at least 0), rst_n to u_fetch.slot[1]$_DFFE_PN0P_/RESET_B
+  hold/shift/fast_1p32V_m40C 0.082099 ns (at least 0), u_window.g_half[0].even_pick[31]$_DFF_P_/Q to u_window...
+  SIGNOFF PASS bp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The rule report now counts any Metal1 to Metal3 shape of a trunk net that
+reaches beyond a via's landing, without the 5 um allowance of earlier runs.
+The trunk route of this partition leaves only via landings and their
+minimum-area patches below Metal4 (734 patches each on Metal2 and Metal3,
+the longest 0.57 um, and no wire), so the count stays at 0 of 188. ``make
+rules-bad-trunk`` adds a 1.2 um Metal3 wire to the trunk net ``clk`` at one
+of its landings, and the report names it, 0.680 um beyond the landing.
