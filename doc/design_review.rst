@@ -380,8 +380,7 @@ make target.
        registers are all late, and each joined trunk net is routed again on
        the trunk layers (S28).
      - engine-route-16: three cells out, skew 0.288 ns at the slow corner
-       (``make clock-engine``). engine-route-17: one cell out, skew in the
-       Runs table.
+       (``make clock-engine``). engine-route-17: one cell out, skew 0.274 ns.
    * - S21
      - ROW_WAITS counts at the row skid's port registers at the west edge,
        and its counter sits beside the AXI slave in the south strip, about

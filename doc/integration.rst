@@ -10,18 +10,15 @@ clock, the resets, the AXI4-Lite slave and the test ports sit on the south
 edge of the centre column. Bands on Metal5 are kept free of the block's own
 wires over the whole outline, so that chip-level nets can cross it.
 
-The figures below come from the routed top of run engine-route-15 and the
-routed partition of run slice-route-6, as listed in Runs, except where a
-caption names engine-route-16 or engine-eco-2. engine-route-16 is
-engine-route-15's routes through the clock skew step and the repair stage,
-and engine-eco-2 is the ``ROW_WAITS`` ECO on engine-route-16 (see
-Engineering change). Neither moves a pin, a supply shape or the outline,
-which the ECO's frozen table checks. The tables of the outline, pins,
-input capacitance and band grid were first measured on engine-route-3 and
-slice-route-1, and again on engine-route-15 and slice-route-6 from the same
-kind of report, and their captions name these runs. What is seen at the ports and registers is
-given in the Interface of Amudarya-BP, and only what the chip must do about
-it is repeated here.
+The figures below come from the routed top of run engine-route-17 and the
+routed partition of run slice-route-7, as listed in Runs, except where a
+caption names an earlier run. slice-route-7 repeats slice-route-6 in every
+report. The tables of the outline, pins, input capacitance and band grid
+were measured on engine-route-15 and slice-route-6. engine-route-17 is
+built from the same floorplan, pin and grid scripts, and its outline report
+and abstract give the same die, channels, pin spans and bands. What is seen
+at the ports and registers is given in the Interface of Amudarya-BP, and
+only what the chip must do about it is repeated here.
 
 Hand-off views
 --------------
@@ -78,17 +75,10 @@ partitions and the SRAMs.
      - ``bp_engine_func.sdc``, ``bp_engine_shift.sdc``
      - The constraints of the two modes, as sign-off reads them.
 
-From release 1.2 on, the hand-off is the ECO's top. ``make signoff`` also
-writes its views with the same files and the same methods into
-``build/views/bp_engine_eco``, from the ECO's final database and its own
-sign-off run. The views in ``build/views/bp_engine`` then belong to the
-released top without ``ROW_WAITS`` (engine-route-16). The ECO keeps the
-pins, their order and the outline, so the abstract is the same in all but
-its obstructions, which cover the whole outline in both. The timing views
-differ in the AXI read arcs and in the clock tree paths (see Clock), and
-the netlists in the ECO's cells and in the length of the chain on
-``scan_in[19]`` (see Scan). Release 1.1's views are those of
-engine-route-15.
+The views of release 1.2 come from engine-route-17 with slice-route-7.
+Those of release 1.1 came from engine-route-15, whose top has no
+``ROW_WAITS`` register. The pins, their order and the outline are the same
+in both.
 
 The slow and fast parasitics exist only after the level's sign-off run, and
 ``make views`` stops when that run's extraction is older than the final
@@ -122,10 +112,10 @@ are related to ``clk``.
 The top's sign-off times each partition by its timing view, and the own
 flat check (``make flat-timing``) times both levels' netlists together with
 each level's sign-off extraction. Their worst slacks in the functional mode
-of engine-eco-2 with slice-route-6 lie within 0.12 ns of each other. The
-two columns are the worst endpoints of each analysis, not the same path.
+of engine-route-17 with slice-route-7 lie within 0.11 ns of each other. The
+columns are the worst endpoints of each analysis, not the same path.
 
-.. list-table:: Worst slack, sign-off with the partition's views against flat timing, func, engine-eco-2 with slice-route-6 (ns)
+.. list-table:: Worst slack, sign-off with the partition's views against flat timing, func, engine-route-17 with slice-route-7 (ns)
    :header-rows: 1
 
    * - Corner
@@ -134,24 +124,25 @@ two columns are the worst endpoints of each analysis, not the same path.
      - Hold, views
      - Hold, flat
    * - slow
-     - +0.153
-     - +0.039
-     - +0.322
+     - +0.195
+     - +0.088
+     - +0.214
      - +0.228
    * - typical
-     - +1.195
-     - +1.113
-     - +0.165
-     - +0.139
+     - +1.365
+     - +1.281
+     - +0.100
+     - +0.169
    * - fast
-     - +1.707
-     - +1.648
-     - +0.052
-     - +0.052
+     - +1.832
+     - +1.770
+     - +0.032
+     - +0.075
 
-The worst setup of both analyses at the slow corner is the ``vox_ready``
-input into the voxel skid buffer, which flat timing reads 0.114 ns lower
-than the top's sign-off. The cause of that difference was not traced.
+The worst setup of the top's sign-off at the slow corner is inside the merge
+(``u_merge/beat_valid[1]`` to ``u_merge/out_valid``), and its worst hold at
+every corner is the ``row_data`` input into the row skid's pin register. The
+two analyses were not compared path by path.
 
 Outline and placement
 ---------------------
@@ -285,7 +276,7 @@ the roots of the top's own tree. ``axi_clk`` is ``clk`` through the clock
 gate ``sg13g2_slgcp_1`` and is a branch of the same tree, balanced with it.
 The chip supplies one clock pin only.
 
-.. list-table:: Clock arrival from the clk pin, engine-eco-2 with slice-route-6, sign-off extraction (ns)
+.. list-table:: Clock arrival from the clk pin, engine-route-17 with slice-route-7, sign-off extraction (ns)
    :header-rows: 1
 
    * - Corner
@@ -296,40 +287,34 @@ The chip supplies one clock pin only.
      - Flat, latest
      - Flat skew
    * - slow
-     - 4.252
-     - 4.348
-     - 4.582
-     - 0.330
-     - 4.582
-     - 0.330
+     - 4.198
+     - 4.321
+     - 4.472
+     - 0.274
+     - 4.540
+     - 0.343
    * - typical
-     - 2.699
-     - 2.762
-     - 2.933
-     - 0.234
-     - 2.933
-     - 0.234
+     - 2.662
+     - 2.744
+     - 2.860
+     - 0.199
+     - 2.903
+     - 0.241
    * - fast
-     - 1.826
-     - 1.880
-     - 2.016
-     - 0.190
-     - 2.016
-     - 0.190
+     - 1.800
+     - 1.868
+     - 1.962
+     - 0.162
+     - 1.988
+     - 0.188
 
-The top's registers are its 2,810 registers of ``clk`` and ``axi_clk``
-(``make eco-own``, which runs ``make clock-engine`` on the ECO's database).
-The flat figures take all 13,602 registers of both levels (``make
-clock-flat``), and at every corner both the earliest and the latest of them
-are top registers. The limits are 0.35 ns of skew at the top, 0.6 ns flat
-and 5.1 ns of flat insertion delay. The earliest registers are those of the
-AXI slave, behind its two clock gates in the south strip, and the latest
-are the ECO's ``u_row_waits_counter`` flops, behind their own leaf
-buffers. Without the ECO (engine-route-16) the top's registers spread
-0.288, 0.201 and 0.166 ns at the slow, typical and fast corners, and in
-release 1.1 (engine-route-15) 0.408 ns at the slow corner, over the top's
-share. The partitions' clock pins see the clock at 2.162 to 2.197 ns at the
-slow corner.
+The top's registers are its 2,813 registers of ``clk`` and ``axi_clk``
+(``make clock-engine``). The flat figures take all 13,605 registers of both
+levels (``make clock-flat``). The earliest register at every corner is a top
+register of the crossbar or a request queue, and the latest flat register is
+a partition's lane register. The limits are 0.35 ns of skew at the top,
+0.6 ns flat and 5.1 ns of flat insertion delay. The partitions' clock pins
+see the clock at 2.138 to 2.180 ns at the slow corner.
 
 The port budgets count from the mean arrival at the top's registers, so the
 budgets hold when the chip's registers that face the block's ports are
@@ -341,7 +326,7 @@ from its view added at its clock pin. ``write_timing_model`` chooses those
 sinks by that sum but writes the arrival at the pin alone, so the flow
 writes the sums into the views itself and logs the sink of each.
 
-.. list-table:: Clock tree paths of clk in the timing views of engine-eco-2 (ns)
+.. list-table:: Clock tree paths of clk in the timing views of engine-route-17 (ns)
    :header-rows: 1
 
    * - Corner
@@ -349,28 +334,24 @@ writes the sums into the views itself and logs the sink of each.
      - ``max_clock_tree_path``, rise and fall
      - Earliest and latest sink
    * - slow
-     - 3.659, 3.824
-     - 4.424, 4.608
-     - ``u_bank_sram_2`` clock pin (rise) and ``u_slice_3`` (fall), then ``u_row_waits_counter/value[21]``
+     - 3.672, 3.807
+     - 4.344, 4.492
+     - ``u_slice_1`` clock pin, then ``u_slice_2`` (rise) and ``u_row_writer/row_beat[1]`` (fall)
    * - typical
-     - 2.350, 2.462
-     - 2.884, 3.016
-     - ``u_bank_sram_2`` clock pin, then ``u_row_waits_counter/value[21]``
+     - 2.379, 2.479
+     - 2.833, 2.938
+     - ``u_bank_sram_2`` clock pin (rise) and ``u_slice_1`` (fall), then ``u_slice_2`` (rise) and ``u_row_writer/row_beat[1]`` (fall)
    * - fast
-     - 1.629, 1.686
-     - 2.024, 2.097
-     - ``u_bank_sram_2`` clock pin, then ``u_row_waits_counter/value[21]``
-
-The views of engine-route-16 give the same earliest paths and, at the
-latest sink ``u_xbar/bank_data[113]``, 4.381 and 4.558 ns at the slow
-corner, 2.851 and 2.979 ns at the typical corner and 1.997 and 2.068 ns at
-the fast corner.
+     - 1.651, 1.709
+     - 1.982, 2.042
+     - ``u_bank_sram_2`` clock pin, then ``u_slice_2`` (rise) and ``u_row_writer/slot[0]`` (fall)
 
 The views are written from the flow's own extraction at nominal
 capacitance and without a driving cell on ``clk``, so their latest arrival
-lies up to 0.16 ns below the sign-off figures in the table above (slow
-corner). The earliest sink is a row-store SRAM, whose clock runs about
-0.5 ns ahead of the registers by design. A chip tree that balances on the
+lies up to 0.2 ns below the sign-off figures in the table above (slow
+corner). The earliest sinks are a partition's clock pin with its view's
+internal latency, or a row-store SRAM, whose clock runs about 0.5 ns ahead
+of the registers by design. A chip tree that balances on the
 registers should use the mean arrival of the table above.
 
 Ports and budgets by mode
@@ -537,11 +518,11 @@ registered in the block. They run through both levels as buffered nets,
 and ``scan_en`` and ``test_mode`` must stay static through each mode.
 
 Shift runs at 20 MHz on ``clk`` (50 ns) with ``test_mode`` and ``scan_en``
-at 1. The longest chain of the ECO's top takes 727 shift cycles, 36.35 us
-per load at that rate (695 cycles without the ECO). The constraints define the functional and shift modes only, so no
+at 1. The longest chain takes 704 shift cycles, 35.2 us per load at that
+rate. The constraints define the functional and shift modes only, so no
 capture mode is timed.
 
-.. list-table:: Scan chains of engine-eco-2 and slice-route-6 (``make eco-own``)
+.. list-table:: Scan chains of engine-route-17 and slice-route-7 (``make scan-shift-engine``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -561,27 +542,27 @@ capture mode is timed.
      - 674, 675, 674, 675
    * - 16 to 19
      - the top's own registers
-     - 694, 695, 694, 727
+     - 703, 703, 703, 704
 
-The ECO's 32 counter flops form one segment of the chain on
-``scan_in[19]``, which has 695 flops without them (engine-route-16). Every
-one of the 13,602 flops is a scan flop on one of the twenty chains, and a
-shift through all of them on the ECO's final netlist returned every
-pattern unchanged, as did the shift of the 13,570 flops of engine-route-16.
+Every one of the 13,605 flops is a scan flop on one of the twenty chains,
+and a shift through all of them on the final netlists returned every
+pattern unchanged.
 
-.. list-table:: Shift-mode results of engine-route-15 with slice-route-6
+.. list-table:: Shift-mode results of engine-route-17 with slice-route-7
    :header-rows: 1
 
    * - Check
      - Result
    * - Flat setup, slow (``make flat-timing``)
-     - +20.767 ns
+     - +7.733 ns
    * - Flat hold, fast (``make flat-timing``)
-     - +0.052 ns at ``scan_out[18]``
+     - +0.075 ns
+   * - Sign-off setup, slow
+     - +7.733 ns from ``axi_rst_n`` to ``s_axi_awready`` at the tester's budgets, +20.909 ns into registers
    * - Sign-off hold, fast
-     - +0.052 ns at ``u_bank_sram_0/u_macro/A_ADDR[6]``
+     - +0.032 ns at ``u_row_skid/in_data[63]``
    * - Sign-off capacitance, slow, worst pin
-     - 36.6 fF against 64 fF at ``u_bank_sram_3/u_macro/B_DOUT[2]``
+     - 50.1 fF against 64 fF at ``u_bank_sram_0/u_macro/B_DOUT[26]``
 
 Metal5 band grid
 ----------------
@@ -670,7 +651,7 @@ the SRAMs, where they connect the macros' Metal4 supply pins to TopMetal1.
 
 The strap pattern on TopMetal1 maps onto itself under MY.
 
-.. list-table:: Static IR drop, slice-route-6 and engine-route-15 (``make ir-sum``)
+.. list-table:: Static IR drop, slice-route-7 and engine-route-17 (``make ir-sum``)
    :header-rows: 1
 
    * - Rail
@@ -680,13 +661,13 @@ The strap pattern on TopMetal1 maps onto itself under MY.
      - Limit, flat
    * - VDD
      - 0.137%
-     - 0.099%
-     - 0.236%
+     - 0.098%
+     - 0.235%
      - 3%
    * - VSS
      - 0.126%
-     - 0.154%
-     - 0.281%
+     - 0.118%
+     - 0.244%
      - 3%
 
 Each level's limit is 1.5%. The drop is computed with ideal supplies on the
@@ -712,20 +693,20 @@ Estimates
        with both levels' sign-off extraction found -0.036 ns of hold on a
        path into partition 2 in engine-route-3, without that budget. With
        it, its worst hold at the fast corner was +0.033 ns in
-       engine-route-4 and +0.052 ns in engine-route-15, the latter at a
-       row-store address pin of the top.
-     - slice-route-6, engine-route-15
+       engine-route-4, +0.052 ns in engine-route-15 and +0.075 ns in
+       engine-route-17.
+     - slice-route-7, engine-route-17
    * - Timing views of the top
      - Written from the flow's nominal extraction at every corner, while
        sign-off reads 1.12 and 0.88 times the capacitance at the slow and fast
-       corners. Their latest clock arrival lies up to 0.16 ns below
+       corners. Their latest clock arrival lies up to 0.2 ns below
        sign-off's (see Clock).
-     - engine-route-15
+     - engine-route-17
    * - Extraction
      - The kit's extraction rules are nominal only. The slow and fast
        corners scale the nominal capacitance, in sign-off and in the slow
        and fast parasitics of the views alike.
-     - engine-route-15
+     - engine-route-17
    * - SRAM fast corner
      - The SRAM's fast view is at -55 C, the standard cells' at -40 C.
      - every run
@@ -733,7 +714,7 @@ Estimates
      - Activity from the bench without cell delays, so glitch power is left
        out. Each partition counts with the 26.97 mW of its own run. IR drop
        is static only.
-     - slice-route-6, engine-route-15
+     - slice-route-7, engine-route-17
    * - Partition and SRAMs in the top's checks
      - The top was routed against the partition's abstract. The top's DRC
        and LVS treat the partitions and the SRAMs as black boxes, and the
@@ -743,39 +724,24 @@ Estimates
        the SRAMs still black boxes. Its front, back, wells and five of six
        extra decks gave no marker, and the sixth had not ended after two
        hours.
-     - slice-route-6, engine-route-15
+     - slice-route-7, engine-route-17
    * - Antenna at the partition's inputs
      - Not checked, since the partition's abstract has no gate area.
-     - engine-route-15
+     - engine-route-17
    * - Density
      - Not checked at either level.
-     - slice-route-6, engine-route-15
-
-Engineering change
-------------------
-
-Release 1.2 adds the ``ROW_WAITS`` register at offset 0x01C (Interface of
-Amudarya-BP, Setup) by a functional ECO on the routed top. Nothing else
-changes at the ports or registers, and the partitions, their views and
-their GDS are those of slice-route-6. The ECO's database keeps the released
-top's pins, pin order, outline and the placement of every released cell.
-It removes 174 cells of the AXI slave's read and response logic, adds 482
-cells, mostly in the south strip beside the AXI slave, and reroutes 923
-nets (engine-eco-2). The chip must take the ECO's views as a whole, since
-the released top's timing views, netlist and GDS no longer match it. A
-chip-level test program must allow for 727 flops on the chain of
-``scan_in[19]``.
+     - slice-route-7, engine-route-17
 
 Open items
 ----------
 
 The whole sign-off run of each level ends SIGNOFF PASS: the partition on
-slice-route-6, the released top on engine-route-16 and the ECO's top on
-engine-eco-2, each in the working build. The project's rule reports pass on
-all three databases, with 0 of 492 trunk nets at fault at the top and 0 of
-188 in the partition, and every other count at 0, and every own check
-passes. Release 1.2, which repeats these runs from a fresh clone, has not
-been run yet. The table below holds what the chip must still take care of.
+slice-route-7 and the top on engine-route-17. The project's rule reports pass
+on both databases, with 0 of 543 trunk nets at fault at the top and 0 of
+188 in the partition under the rule that allows no trunk wire below Metal4
+beyond a via's landing, and every other count at 0, and every own check
+passes. The release run is recorded in Runs. The table below holds what the
+chip must still take care of.
 
 .. list-table:: Open items
    :header-rows: 1

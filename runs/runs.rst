@@ -378,6 +378,33 @@ route, except those marked as sign-off figures.
      - 0
      - 0
      - 360,476
+   * - slice-route-7
+     - bp_slice
+     - rebuilt from an empty build with slice-route-6's scripts, every excerpt the same; whole sign-off run with the shift-mode hold budget at the top's skew share
+     - +0.501 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 0
+     - 0
+     - 405,286
+   * - engine-route-17 trials
+     - bp_engine
+     - the engineering change from synthesis; finish stopped twice (joined trunk net without guides, FLW-0975; RSZ-0074 in the repair), then a whole sign-off run failed antenna on two trunk pins
+     - +0.179 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 0
+     - 0
+     - 359,460 (rounded in the report)
+   * - engine-route-17
+     - bp_engine
+     - the trials' database from global route on, with balancing buf_1 cells at antenna limits made buf_4; whole sign-off run, recorded
+     - +0.195 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 0
+     - 0
+     - 359,445
 
 Hold is not repaired before the clock tree, so the hold figures above are
 the SRAM input pins' own hold requirement against ideal clocks.
@@ -595,3 +622,21 @@ added as a functional ECO on the routed top, first on engine-route-15
 and then on engine-route-16 (engine-eco-2), which gives SIGNOFF PASS with
 its frozen table and goals (``bp_engine_eco/record.rst``). Both ran in the
 working build, not from a fresh clone.
+
+Engineering change: slice-route-7 and engine-route-17
+------------------------------------------------------
+
+The engineering change of release 1.2 (``STATUS`` over the views in flight,
+the AXI and row ports idle from a reset's first cycle, ``ROW_WAITS`` in the
+RTL) lays the top out again from synthesis, and the partition is built again
+unchanged. slice-route-7 repeats slice-route-6 in every excerpt and signs
+off with the partition's shift-mode hold budget at 0.35 ns. engine-route-17
+needed three fixes on the way: the skew step's joined trunk net is routed
+again with guides of its own, the repair reads placement estimates again
+before its second slew repair, and balancing ``sg13g2_buf_1`` cells at an
+antenna limit on the trunk become ``sg13g2_buf_4``. It signs off with every
+own check passing, the rule report under the strict trunk rule included
+(``bp_slice_route/record.rst``, ``bp_engine_route/record.rst``). The
+excerpts, pictures, sign-off summaries and own checks in ``runs/`` now come
+from slice-route-7 and engine-route-17.
+

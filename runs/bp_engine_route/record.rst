@@ -668,9 +668,6 @@ the same inputs at +0.046 ns.
      - 121.4
      - 121.6
 
-The excerpts, pictures and own checks in this folder come from
-engine-route-13 and slice-route-5.
-
 Trunk set of engine-route-13 against engine-route-11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -971,5 +968,140 @@ moved into one file. The finish stage and the ECO run again on that code
 gave final and fill databases of both variants with the same digests as
 before.
 
+engine-route-17
+---------------
+
+The top was laid out again from synthesis for the engineering change of
+release 1.2: ``STATUS`` covers the views in flight, the AXI slave's valid
+and ready outputs and ``row_ready`` are held low from a reset's first cycle,
+and ``ROW_WAITS`` is part of the RTL. Synthesis gave 11,130 cells (10,853
+for engine-route-16), and the flow through the clock tree, global route and
+detailed route ran without a change of settings: no overflow, 0 router
+violations, setup met at every stage. The trunk route left no shape below
+Metal4 beyond a via's landing under the strict rule (0 of 544 nets). Three
+stops on the way to sign-off each led to a fix.
+
+The skew step found the registers spread 0.374 ns at the slow corner and
+took one chain cell out:
+
+::
+
+  clock skew before: 2813 registers, 4.198 to 4.573 ns, spread 0.374 ns
+  clock chain cell clk_pad6141 (sg13g2_buf_1) out: 255 registers 0.119 ns earlier, latest 4.465 ns
+  clock skew expected: 4.198 to 4.465 ns, spread 0.267 ns, 1 chain cells out
+
+The step no longer joins the two trunk nets by a Metal1 strap, which the
+strict rule counts as a fault. The joined net is routed again on Metal4 and
+Metal5 in a session of its own. Its first form used an incremental global
+route, which rerouted 0 nets, because the trunk nets carry no guides after
+their detailed route, so the joined net stayed without a wire:
+
+::
+
+  [INFO GRT-0009] rerouting 0 nets.
+  [ERROR FLW-0975] trunk hold: net clknet_1_0_1_clk_leaf_net6019_regs has no routed wire
+
+A plain global route in that session routes only the nets without a wire,
+here the joined one, and the detailed route then takes 75 s with 0
+violations.
+
+The repair stage then stopped in its second slew repair, after the hold
+cells, on a net whose driver pin spans two global routing cells:
+
+::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_15689_/Y' and net '_03275_' at grid (1674000, 781200): found route to 1 pins, expected 2
+
+It stops the same way with the skew step left out. The resizer reads the
+nets that change during the incremental global route from their global
+routes. With placement estimates and the extraction read again just before
+that repair, the stage passed: 12 hold cells beside the row skid's
+registers, 18 nets rerouted, 0 router violations. The top's hook alone sets
+this, so the partition's finish stage is unchanged.
+
+The first whole sign-off run failed ``antenna`` on two trunk pins (and
+``record``, as the figures had moved):
+
+::
+
+  fail nets: 2 nets break an antenna rule: clknet_1_0_0_clk_leaf_net6019 on Metal4 at clk_pad6149/A (ratio 260.50,
+  at most 200.00), clknet_5_28_0_clk_leaf_net6019_regs on Metal4 at clk_pad6048/A (ratio 300.87, at most 200.00)
+
+Both pins are ``sg13g2_buf_1`` balancing cells. The balancing step puts
+its cells beside the loads that they delay, so the long upstream wire ends
+at a 0.18 um2 gate. The trunk route had placed three diodes beside each
+(4, 3, 2 and 2 pins over the limit in its rounds), but the router joined
+them over Metal5, so they did not guard the Metal4 wire at the gate. A trial
+with ``repair_antennas -jumper_only`` on the trunk's global routes left four
+pins over the limit, as without it. The trunk's antenna loop now makes such
+a cell a ``sg13g2_buf_4`` (0.31 um2 of gate) and routes both its nets again:
+
+::
+
+  trunk antenna check, round 1: 4 pins over a limit
+  trunk antenna repair: clk_pad6110 made a sg13g2_buf_4
+  trunk antenna repair: clk_pad6149 made a sg13g2_buf_4
+  trunk antenna repair: clk_pad6144 made a sg13g2_buf_4
+  trunk antenna repair: clk_pad6048 made a sg13g2_buf_4
+  trunk antenna check, round 2: 0 pins over a limit
+
+The run from global route on, with both fixes, is engine-route-17. Its whole
+sign-off run gives SIGNOFF PASS at 30 checks, written with ``--record``:
+
+::
+
+  figures: ... cell_area_um2=3.5945e+05 ... power_mw=122.63 period_ns=8.6806 setup_slack_ns=0.19494 hold_slack_ns=0.032345 timed_endpoints=12838
+  SIGNOFF PASS bp_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every own check passes on it: the rule report (0 of 543 trunk nets at
+fault, 0 band wires, 0 padding faults), outline and abstract, the top's
+skew at every corner, flat skew and insertion delay, flat timing at every
+mode and corner, the IR sum, the scan shift through all twenty chains and
+the four-state reset simulation of the RTL and both final netlists.
+
+::
+
+  PASS  skew 0.274 ns, at most 0.350 ns
+  PASS  insertion delay 4.540 ns, at most 5.100 ns
+  PASS  skew 0.343 ns, at most 0.600 ns
+  flat timing func slow: PASS, worst setup 0.088 ns, worst hold 0.228 ns
+  flat timing func fast: PASS, worst setup 1.770 ns, worst hold 0.075 ns
+  0 of 543 trunk nets at fault
+  PASS 20 chains, 13605 flops, every pattern out unchanged
+
+.. list-table:: engine-route-16 against engine-route-17, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - engine-route-16
+     - engine-route-17
+   * - Cells after synthesis
+     - 10,853
+     - 11,130
+   * - Setup WNS, slow (ns)
+     - +0.156
+     - +0.195
+   * - Hold WNS, fast (ns)
+     - +0.052
+     - +0.032
+   * - Flat setup and hold (ns)
+     - +0.040, +0.052
+     - +0.088, +0.075
+   * - Top's registers, skew slow / typical / fast (ns)
+     - 0.288 / 0.201 / 0.166
+     - 0.274 / 0.199 / 0.162
+   * - Flat skew and insertion delay, slow (ns)
+     - 0.310, 4.554
+     - 0.343, 4.540
+   * - Trunk nets at fault in the rule report
+     - 0 of 492 (5 um allowance)
+     - 0 of 543 (no allowance)
+   * - Cell area (um2)
+     - 355,936
+     - 359,445
+   * - Power, sustained workload (mW)
+     - 122.3
+     - 122.6
+
 The excerpts, pictures and own checks in this folder come from
-engine-route-16 and slice-route-6.
+engine-route-17 and slice-route-7.

@@ -650,10 +650,9 @@ slice-route-7
 -------------
 
 The partition was built again from an empty build folder with the scripts
-of slice-route-6, in the build of the engineering change that follows
-release 1.2's work (STATUS and reset ports at the top, the partition's
-shift-mode hold budget, the strict trunk rule). None of the partition's RTL
-or flow settings changed. Every excerpt in this folder and the layout
+of slice-route-6, for the engineering change of release 1.2, whose RTL
+changes are all at the top. None of the partition's RTL or flow settings
+changed. Every excerpt in this folder and the layout
 picture came out byte for byte as slice-route-6 wrote them, so the
 partition's layout is slice-route-6's.
 
