@@ -1,6 +1,119 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``dbe89f7``, the engineering change laid out as runs
+slice-route-7 and engine-route-17. Its ``make signoff`` ran from a fresh
+clone of that commit under the project's work area, so ``lock`` was
+compared, with an empty build folder, from 14:08:02 to 15:32:40 UTC on
+26 December 2026, 85 minutes (5,078 s), and ended with exit status 0. For
+about eight minutes of its partition flow the machine also ran a CI run of a
+later commit, which changed documents only.
+
+Both ``signoff run`` verdicts are SIGNOFF PASS, with ``lock`` and
+``record`` passed, and every own check passed: the rule reports of both
+levels under the rule that allows no trunk wire below Metal4 beyond a via's
+landing (0 of 188 and 0 of 543 trunk nets at fault), the outline and
+abstract of both levels, the skew of both levels at every corner, flat skew
+and insertion delay, flat timing at every corner and mode, the IR sum, the
+scan shift through all twenty chains and the four-state reset simulation of
+the RTL and the final netlists.
+
+::
+
+  SIGNOFF PASS bp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+  PASS  skew 0.274 ns, at most 0.350 ns
+  PASS  insertion delay 4.540 ns, at most 5.100 ns
+  PASS  skew 0.343 ns, at most 0.600 ns
+  flat timing func slow: PASS, worst setup 0.088 ns, worst hold 0.228 ns
+  flat timing func fast: PASS, worst setup 1.770 ns, worst hold 0.075 ns
+  ir sum: PASS
+  PASS 20 chains, 13605 flops, every pattern out unchanged
+
+The partition's routed and final databases, final netlist, abstract and
+slow timing view, and the top's placed, clock-tree, global-route, routed and
+final databases, final netlist and slow timing view have the same digests as
+those of slice-route-7 and engine-route-17 in the working build. The top's
+synthesized netlist differs only in the checkout's path in its source
+attributes.
+
+.. list-table:: Stages of the release run
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Result
+   * - Partition from synthesis to GDS, abstract and timing views
+     - 14:32
+     - done
+   * - Top from synthesis to GDS, abstract and timing views
+     - 14:53
+     - done
+   * - ``signoff run`` of ``bp_slice``
+     - 15:06
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run`` of ``bp_engine``
+     - 15:19
+     - SIGNOFF PASS, 31 checks
+   * - ``make views`` and own checks
+     - 15:32
+     - every own check passes
+
+.. list-table:: Figures of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - bp_slice
+     - bp_engine
+   * - Setup WNS, slow (ns)
+     - +0.501
+     - +0.195
+   * - Hold WNS, fast (ns)
+     - +0.082
+     - +0.032
+   * - Cell area (um2)
+     - 405,286
+     - 359,445
+   * - Power, sustained workload (mW)
+     - 27.0
+     - 122.6
+   * - Skew slow / typical / fast (ns)
+     - 0.176 / 0.118 / 0.089
+     - 0.274 / 0.199 / 0.162
+   * - Flat skew and insertion delay, slow (ns)
+     -
+     - 0.343, 4.540
+   * - Flat timing, worst setup and hold (ns)
+     -
+     - +0.088 slow, +0.075 fast
+   * - IR drop VDD / VSS
+     - 0.137% / 0.126%
+     - 0.098% / 0.118%, flat 0.235% / 0.244%
+   * - Trunk nets at fault in the rule report
+     - 0 of 188
+     - 0 of 543
+
+``make release`` then ran on the same build folder, from the same clone,
+from 15:33:32 to 15:39:40 UTC (368 s), and passed at both levels:
+
+::
+
+  SIGNOFF PASS bp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS bp_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+In the release mode the top's ``drc`` did not run the kit's extra rule
+decks, with the note "the kit's extra rules were not run: this is a release
+of over 10,000 cells". The top's ordinary sign-off run of the same database,
+above, ran them and passed.
+
+The clone's own checks' verdict lines are in ``own_checks.txt`` and the
+release bars' summaries in ``bp_slice.txt`` and ``bp_engine.txt`` beside
+this file. The hand-off views are those that this run wrote to
+``build/views/bp_engine`` and ``build/views/bp_slice``.
+
 Release 1.1
 -----------
 

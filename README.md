@@ -24,9 +24,16 @@ between the partitions and the AXI slave in the south strip.
 
 ## Status
 
-**Release 1.2 is the engineering change built in runs slice-route-7 and
-engine-route-17.** It changes the top's RTL in three places: `STATUS` bits
-11:8 now also cover a view from the cycle after its last beat is taken until
+**Release 1.2 is commit `dbe89f7`, and the design is signed off.** `make
+signoff` from a fresh clone of it with an empty build folder took 85
+minutes and ended with exit status 0: both levels give **SIGNOFF PASS** in
+their whole `signoff run`, `bp_slice` (slice-route-7, 30 checks) and
+`bp_engine` (engine-route-17, 31 checks), and every own check passes.
+`make release` on its build passed at both levels
+([runs/release/record.rst](runs/release/record.rst)).
+
+Release 1.2 is an engineering change laid out as a new run of the top. It
+changes the top's RTL in three places: `STATUS` bits 11:8 now also cover a view from the cycle after its last beat is taken until
 each partition has begun it, the AXI slave's valid and ready outputs are
 gated by `axi_rst_n` at the pin, and `row_ready` is cleared by `rst_n` at the
 pin at the reset's first edge (see the Interface of Amudarya-BP). The
@@ -39,32 +46,26 @@ allowance. The run records are in
 [runs/bp_engine_route/record.rst](runs/bp_engine_route/record.rst), the run
 table in [runs/runs.rst](runs/runs.rst).
 
-In the working build, from an empty build folder at commit `dbe89f7`, both
-levels give **SIGNOFF PASS** in their whole `signoff run`: `bp_slice`
-(slice-route-7, 30 checks) and `bp_engine` (engine-route-17, 30 checks, its
-figures recorded in `runs/signoff.csv`), and every own check passes. The
-release run, `make signoff` from a fresh clone of `dbe89f7` with an empty
-build folder followed by `make release`, is recorded in
-[runs/release/record.rst](runs/release/record.rst).
-
-The hand-off is the views that `make signoff` writes to
-`build/views/bp_engine`, from engine-route-17 with the partition of
+The release run rebuilt the databases of the working build's runs, with the
+same digests from the top's placement to its final database. The hand-off
+is the views that `make signoff` writes to `build/views/bp_engine` and
+`build/views/bp_slice`, from engine-route-17 with the partition of
 slice-route-7. slice-route-7 repeats slice-route-6 byte for byte in every
 excerpt and picture.
 
 **Earlier releases.** Release 1.1 (commit `60af13b`) gave SIGNOFF PASS at
 both levels but was not signed off in full, because the top's registers
 spread 0.408 ns against the 0.35 ns share. Release 1.0 (commit `84ba5ae`)
-failed the own rule reports. The `ROW_WAITS` ECO of the routed top of
-release 1.1's successor (engine-eco-2 on engine-route-16, its own
-configuration `signoff/bp_engine_eco.toml`) passed its sign-off in the
-working build but was never released. Its patches in `eco/`, its stage
+failed the own rule reports. The `ROW_WAITS` ECO on the routed top
+engine-route-16, release 1.1's top with the first skew step (engine-eco-2,
+its own configuration `signoff/bp_engine_eco.toml`), passed its sign-off in
+the working build and was never released. Its patches in `eco/`, its stage
 scripts (`flow/eco.mk`, `flow/bp_engine/eco_*.tcl`, `eco_*.py`) and its
 design description stay in the tree outside `make signoff`, `make release`
 and CI, and run at commit `0ec1957`. Its database was not rebuilt on this
-machine, so the strict trunk rule was not run on it. It carries the three
-Metal1 straps of engine-route-16's skew step on trunk nets, which the strict
-rule counts as faults.
+machine, so the rule report under the strict trunk rule has no count for it.
+By its scripts it keeps the three Metal1 straps that engine-route-16's skew
+step drew on trunk nets, which that rule would count as faults.
 
 **Weaknesses.**
 
@@ -91,17 +92,19 @@ rule counts as faults.
   those paths are inside the sign-off setup slack.
 
 CI runs in two lanes side by side within the machine's 15 cores. `make ci`
-from a fresh clone of `979dacb` with an empty home folder passed in 1,063 s
-on an otherwise idle machine, against the 20-minute aim. The bench of the
-ECO's patched copy has left CI, since the RTL holds `ROW_WAITS` itself.
+from a fresh clone of `13dfc35` with an empty home folder passed in 451 s,
+at a lower priority beside the release run's partition flow, against the
+20-minute aim. The bench of the ECO's patched copy has left CI, since the
+RTL holds `ROW_WAITS` itself.
 
 RTL freeze is declared at commit `d4df49f`. The engineering change of
 release 1.2 changed the top's RTL after it, as the record of engine-route-17
 lists.
 
 The figures below come from slice-route-7 and engine-route-17, built in the
-working build at commit `dbe89f7`, as measured by the sign-off runs and own
-checks named in each row ([runs/runs.rst](runs/runs.rst)).
+working build at commit `dbe89f7` and rebuilt by the release run of the same
+commit with the same figures, as measured by the sign-off runs and own checks
+named in each row ([runs/runs.rst](runs/runs.rst)).
 
 <img src="runs/bp_slice_route/layout.png" width="480" alt="routed bp_slice">
 
